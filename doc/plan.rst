@@ -283,7 +283,7 @@ Memories
 
 Each word is read once and written once per symbol. The read of history word w is sampled by the macro one edge after carrier 12w is sampled, straight from the input registers, and its data is in a read register from the next edge, ahead of the pilot error power of carrier 12w. Persistence word w is read in the same way from carrier 32w. An accepted symbol start therefore always reads word 0 of both memories, also after an aborted symbol. A history word is last used by its column 4w + 3 (carrier 12w + 9) five edges after that carrier, which is after the next word has landed, so two read registers alternate and every carrier carries the number of its register. At a symbol boundary the last word (one column) and word 0 of the next symbol land one edge apart, in different registers. Reading one edge after the carrier also keeps every read that a trusted carrier needs ahead of a March run's start, since the March engine makes its first access four cycles after it. A word is written back after its last column or carrier has been updated, to an address counted when the word completes, because the read address may already hold the next symbol's word 0. Write-backs wait in a two-word buffer and lose to reads, and a port makes at most one access a cycle. Pending writes are dropped at any error, restart or March start, and no write is made until the next accepted start. Positions of a word that a mode does not use (persistence bits past LAST) are written as 0.
 
-A_BM is tied high, A_DLY to 1, and the A_BIST port is unused with A_BIST_EN low, so each macro has one clock pin. The wrapper muxes the March engine onto the functional port. Contents are not reset. A warm-up writes every word in use before it is read for a trusted carrier.
+A_BM is tied high, A_DLY to 1, and the A_BIST port is unused with A_BIST_EN low, so each macro has one clock pin. The wrapper muxes the March engine onto the functional port, and compares its own read register 0 with the engine's expected value, so that one bit a memory, not 64, travels back to the engine. Contents are not reset. A warm-up writes every word in use before it is read for a trusted carrier.
 
 Clocks, resets and crossings
 ----------------------------

@@ -13,8 +13,9 @@ module csi_mbist (
   output logic       mem_write,
   output logic [8:0] mem_addr,
   output logic       mem_data,
-  input  logic [3:0][63:0] hist_rdata,
-  input  logic [3:0][63:0] pers_rdata
+  output logic       compare_value,   // value every bit of a read word should hold
+  input  logic [3:0] hist_differs,    // read register 0 differs from compare_value
+  input  logic [3:0] pers_differs
 );
 
   localparam int SETTLE_CYCLES = 4;   // lets datapath reads already issued land first
@@ -180,10 +181,14 @@ module csi_mbist (
   logic fail_seen;
   logic fail_total;
 
+  // Each memory wrapper compares its own read register with compare_value, so
+  // that one bit a memory, not 64, comes back to the engine.
+  assign compare_value = expected[1];
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      mismatch_next[b] = check[1] & (hist_rdata[b] != {64{expected[1]}});
-      mismatch_next[4 + b] = check[1] & check_pers[1] & (pers_rdata[b] != {64{expected[1]}});
+      mismatch_next[b] = check[1] & hist_differs[b];
+      mismatch_next[4 + b] = check[1] & check_pers[1] & pers_differs[b];
     end
   end
 

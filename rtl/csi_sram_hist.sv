@@ -12,8 +12,10 @@ module csi_sram_hist (
   input  logic        mem_write,
   input  logic [8:0]  mem_addr,
   input  logic        mem_data,
+  input  logic        compare_value,
   output logic [63:0] rdata0,
-  output logic [63:0] rdata1
+  output logic [63:0] rdata1,
+  output logic        differs
 );
 
   // PORT SELECT
@@ -77,5 +79,10 @@ module csi_sram_hist (
   always_ff @(posedge read_clk[1]) begin
     rdata1 <= dout;
   end
+
+  // MARCH COMPARE
+  // The March engine reads this only in the cycle after a March read has landed
+  // in read register 0.
+  assign differs = rdata0 != {64{compare_value}};
 
 endmodule

@@ -160,6 +160,9 @@ module csi_top
   logic       mem_write;
   logic [8:0] mem_addr;
   logic       mem_data;
+  logic       compare_value;
+  logic [3:0] hist_differs;
+  logic [3:0] pers_differs;
   logic [3:0][63:0] hist_rdata0;
   logic [3:0][63:0] hist_rdata1;
   logic [3:0][63:0] pers_rdata0;
@@ -179,8 +182,9 @@ module csi_top
     .mem_write   (mem_write),
     .mem_addr    (mem_addr),
     .mem_data    (mem_data),
-    .hist_rdata  (hist_rdata0),
-    .pers_rdata  (pers_rdata0)
+    .compare_value (compare_value),
+    .hist_differs  (hist_differs),
+    .pers_differs  (pers_differs)
   );
 
   // SEQUENCER
@@ -351,8 +355,10 @@ module csi_top
       .mem_write   (mem_write),
       .mem_addr    (mem_addr),
       .mem_data    (mem_data),
+      .compare_value (compare_value),
       .rdata0      (hist_rdata0[b]),
-      .rdata1      (hist_rdata1[b])
+      .rdata1      (hist_rdata1[b]),
+      .differs     (hist_differs[b])
     );
 
     csi_time_smoother u_time_smoother (
@@ -411,8 +417,10 @@ module csi_top
       .mem_write   (mem_write),
       .mem_addr    (mem_addr),
       .mem_data    (mem_data),
+      .compare_value (compare_value),
       .rdata0      (pers_rdata0[b]),
-      .rdata1      (pers_rdata1[b])
+      .rdata1      (pers_rdata1[b]),
+      .differs     (pers_differs[b])
     );
 
     csi_nbi_detector u_nbi_detector (
