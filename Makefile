@@ -21,7 +21,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 SIGNOFF := signoff
 
-.PHONY: flow layout synth scan floorplan pdn place cts route final early check-floorplan clocks picture picture-route FORCE
+.PHONY: flow layout synth scan floorplan pdn place cts groute route final early check-floorplan clocks picture picture-route FORCE
 
 flow: place
 layout: final
@@ -32,6 +32,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.gds
 
@@ -63,8 +64,11 @@ $(BUILD)/place.sum: $(BUILD)/pdn.odb FORCE
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call digest,flow/cts.tcl $(COMMON) $(BUILD)/place.odb constraints/func.sdc)
 
-$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	$(call digest,flow/route.tcl $(COMMON) $(BUILD)/cts.odb constraints/func.sdc)
+$(BUILD)/groute.sum: $(BUILD)/cts.odb FORCE
+	$(call digest,flow/groute.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/cts.odb constraints/func.sdc)
+
+$(BUILD)/route.sum: $(BUILD)/groute.odb FORCE
+	$(call digest,flow/route.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/groute.odb constraints/func.sdc)
 
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
 	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/route.odb constraints/func.sdc)
@@ -97,19 +101,41 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_boxes.tcl scripts/layout_png.py
 
 # SIGN-OFF AND CHECKS
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/csi_top.toml --early $(BUILD)/place.odb --out build/signoff-early
+	$(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --early $(BUILD)/place.odb --out build/signoff-early
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
-# Insertion and skew at the slow corner, clock-pin slew at the typical one.
+# The clock targets on the clock tree stage (see clock-report in mk/checks.mk).
 CLOCK_STAGE ?= cts
 clocks: $(BUILD)/$(CLOCK_STAGE).odb
-	{ status=0; for corner in slow typ; do \
-	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	done; exit $$status; } 2>&1 | tee $(BUILD)/$(CLOCK_STAGE)_clocks.log
+	$(MAKE) clock-report CLOCK_STAGE=$(CLOCK_STAGE)
 
 include mk/checks.mk
+
+# WHOLE SIGN-OFF
+# Every check of the command in both modes on the final database, then the project's
+# own checks on the same database: scan shift through every chain, the four-state reset
+# check, the clock targets at each corner, hold-buffer area and utilization, the ECO
+# estimate, and each own check's self-test. Misses are listed in signoff/pending.
+.PHONY: signoff own-checks
+SIGNOFF_OUT ?= build/signoff
+
+signoff: $(BUILD)/final.gds
+	{ status=0; \
+	  $(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status; } 2>&1 | tee build/signoff.log
+
+own-checks:
+	{ status=0; \
+	  $(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	  $(MAKE) x-check || status=1; \
+	  $(MAKE) clock-report CLOCK_STAGE=final || status=1; \
+	  $(MAKE) area AREA_STAGE=final || status=1; \
+	  $(MAKE) eco-estimate ECO_STAGE=final || status=1; \
+	  $(MAKE) checks-selftest || status=1; \
+	  exit $$status; } 2>&1 | tee build/own-checks.log
 
 # CONTINUOUS INTEGRATION
 # The function checks, the model's self-checks, the flow to placement, the early

@@ -331,7 +331,7 @@ Floorplan
 We define utilization as standard-cell area after scan over core area less macro area. The eight macros take 0.973 mm2. At 53% the core is 0.973 + 1.237 / 0.53 = 3.31 mm2, which at 1.6:1 and snapped to the rows (3.78 um) and sites (0.48 um) gives a core of 2,300.16 x 1,436.40 um inside a die of 2,320.32 x 1,459.08 um. The command's utilisation_pct, which counts the macros too, is 66.9% for this outline.
 
 - Four macro rows, one per branch, b0 at the north core edge to b3 at the south. In each row the history SRAM is at the west and the persistence SRAM at the east, with a 40 um spine between them for the clock trunk, register fan-out and the CSI gather.
-- Rows b0 and b2 are R0 with pins facing south, rows b1 and b3 MX with pins facing north. Band A (307.5 um) lies between b0 and b1 and holds both branches' logic, band B between b2 and b3. The backs of b1 and b2 face a 56 um middle channel, which holds the sequencer and register file.
+- Rows b0 and b2 are R0 with pins facing south, rows b1 and b3 MX with pins facing north. Band A (330.5 um) lies between b0 and b1 and holds both branches' logic, band B between b2 and b3. The history macros of b1 and b2 stand back to back with their 5 um halos meeting. A 56 um channel between them filled with band logic whose wires could reach the band only around the macros, and the first global route overflowed there (runs/r04_global_route.rst). The shorter persistence macros of b1 and b2 leave a middle pocket east of the spine, which holds the sequencer and register file.
 - The west strip (461.3 um) takes the branch inputs, input registers and pilot error logic. The east strip (229.9 um) takes the weight units, the combiner and the output registers. The strips share what the macro columns leave in the plan's 225:112 ratio.
 - Halos are 5 um on the backs and sides of the macros and 10 um on the pin edges. The persistence macros are 72.6 um shorter than the history ones, and the pockets this leaves take the AHB slave (north) and the March engine, reset synchronizer and clock entry (south).
 - Pins are on Metal2 north and south and Metal3 west and east, only where no macro lies behind them: branch inputs west in branch order (b0 north), CSI east, AHB north, clock, reset, scan and BIST south.

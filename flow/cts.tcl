@@ -8,6 +8,53 @@ read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# GATES ACROSS THE INNER WALL
+# The history and persistence macros of b1 and b2 form a wall between the bands, which
+# a wire can pass only through the spine or the strips. A clock gate whose registers lie
+# on both sides of it would take its whole subtree across, so it is cloned: the copy
+# takes the registers on the side with fewer of them and stands at their centre.
+lassign [spine_passage $block] - wall_y1 - wall_y2
+set wall_middle [expr {round(($wall_y1 + $wall_y2) / 2 * [$block getDbUnitsPerMicron])}]
+proc side {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2 > $::wall_middle ? "north" : "south"}]
+}
+
+set cloned 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {[$master getName] ne "sg13g2_slgcp_1"} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads {north {} south {}}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend loads [side [$iterm getInst]] $iterm
+  }
+  set north [dict get $loads north]
+  set south [dict get $loads south]
+  if {![llength $north] || ![llength $south]} continue
+  set moved [expr {[llength $north] < [llength $south] ? $north : $south}]
+  set clone [odb::dbInst_create $block $master "[$gate getName]_[side [[lindex $moved 0] getInst]]"]
+  foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set net [odb::dbNet_create $block "[$gclk getName]_[side [[lindex $moved 0] getInst]]"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  incr cloned
+}
+detailed_placement
+puts "cts: $cloned clock gates cloned across the inner wall"
+
 # CLOCK TREES
 # Liberty's fanout limit of 8 holds on clock nets too. Leaf clusters of 4 registers
 # gave 0.1 ns less skew than clusters of 8.
@@ -104,8 +151,11 @@ foreach net $crowded { split_loads $net }
 puts "cts: [llength $crowded] clock nets split to a fanout of 8"
 
 # TRUNK RULE
-# Nets of the upper tree, whose loads are all clock buffers, take double width and
-# spacing.
+# The first three levels of each tree below the root buffer, where every load is a
+# clock buffer, take double width and spacing. Lower nets stay on the default rule: the
+# global router gives up a rule it cannot fit one net at a time, each after a full round
+# of rip-up iterations, which with every buffer-only net ruled (165 nets) kept the first
+# global route from converging (runs/r04_global_route.rst).
 set widths {}
 set spacings {}
 foreach name {Metal2 Metal3 Metal4 Metal5} {
@@ -115,19 +165,19 @@ foreach name {Metal2 Metal3 Metal4 Metal5} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-proc trunk_nets {net} {
-  set trunk {}
+set trunk_levels 3
+proc trunk_nets {net level} {
+  if {$level >= $::trunk_levels} { return {} }
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
   }
-  set buffers 1
+  if {![llength $loads]} { return {} }
   foreach inst $loads {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { set buffers 0 }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return {} }
   }
-  if {!$buffers || ![llength $loads]} { return {} }
-  lappend trunk $net
-  foreach inst $loads { lappend trunk {*}[trunk_nets [[$inst findITerm X] getNet]] }
+  set trunk [list $net]
+  foreach inst $loads { lappend trunk {*}[trunk_nets [[$inst findITerm X] getNet] [expr {$level + 1}]] }
   return $trunk
 }
 
@@ -136,7 +186,7 @@ foreach port {core_clk fab_clk} {
   set net [[$block findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend trunk {*}[trunk_nets [[$inst findITerm X] getNet]] }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend trunk {*}[trunk_nets [[$inst findITerm X] getNet] 0] }
   }
 }
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }

@@ -57,13 +57,14 @@ $block setMaxRoutingLayer [[$tech findLayer Metal5] getRoutingLevel]
 # MACRO ROWS
 # One row per branch, b0 at the north edge. History SRAMs sit west of the spine and
 # persistence SRAMs east of it. Rows b0 and b2 face their pins south (R0), b1 and b3
-# north (MX), so b0 and b1 share band A, b2 and b3 band B, and the backs of b1 and b2
-# face the middle channel.
+# north (MX), so b0 and b1 share band A, b2 and b3 band B. The history macros of b1 and
+# b2 stand back to back, their halos meeting: a channel between them trapped band logic
+# that could reach its band only around the macros (runs/r04_global_route.rst).
 set spine 40.0
-set middle_channel 56.0
-set west_share [expr {225.0 / (225.0 + 112.0)}]
 set halo_side 5.0
 set halo_pins 10.0
+set middle_channel [expr {2 * $halo_side}]
+set west_share [expr {225.0 / (225.0 + 112.0)}]
 
 set hist {}
 set pers {}
@@ -96,8 +97,11 @@ set west_strip [snap_down [expr {$strips * $west_share}] $site_width]
 set hist_x [expr {$core_x + $west_strip}]
 set pers_x [expr {$hist_x + $sram_width + $spine}]
 
-# Pin edge y of each row; persistence SRAMs line up with the history pin edge, which
-# leaves pockets at the north and south core edges and beside the middle channel.
+# Row y of each branch. In the edge rows b0 and b3 the persistence macro lines up with
+# the history pin edge, which leaves pockets at the north and south core edges for the
+# AHB slave and the March engine. In the inner rows b1 and b2 it lines up with the
+# history macro's back, so the four inner macros form one wall between the bands with
+# no pocket inside it, and the bands gain the step in front of the persistence pins.
 set top [expr {$core_y + $core_height}]
 set row_y [dict create]
 dict set row_y 0 [list R0 [expr {$top - $hist_height}]]
@@ -109,7 +113,7 @@ foreach branch {0 1 2 3} {
   lassign [dict get $row_y $branch] orient y
   set y [snap_down [expr {$y - $core_y}] $row_height]
   set y [expr {$core_y + $y}]
-  if {$orient eq "R0"} {
+  if {$branch in {0 1}} {
     set pers_y $y
   } else {
     set pers_y [expr {$y + $hist_height - $pers_height}]
@@ -143,6 +147,13 @@ foreach inst $sram_rows {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
+
+# The spine passage beside the inner wall takes no cells: in the first placement on this
+# floorplan its cells and the wires between the bands overflowed it (runs/r05_...).
+lassign [spine_passage $block] x1 y1 x2 y2
+odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+  [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+puts [format "floorplan: spine passage %.1f to %.1f um by %.1f to %.1f um kept free of cells" $x1 $x2 $y1 $y2]
 
 # LEGALITY
 set legal 1
@@ -257,7 +268,7 @@ foreach bterm [$block getBTerms] {
 # REPORT
 set free_area [expr {$core_width * $core_height - $macro_area}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-puts [format "floorplan: west strip %.1f um, east strip %.1f um, bands %.1f um, middle channel %.1f um" \
+puts [format "floorplan: west strip %.1f um, east strip %.1f um, bands %.1f um, gap between history rows b1 and b2 %.1f um" \
   $west_strip [expr {$strips - $west_strip}] $band $middle_channel]
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: utilization %.1f%% of core less macros, utilisation_pct %.1f%% of core with macros" \

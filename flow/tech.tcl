@@ -74,3 +74,25 @@ proc check_constrained {} {
     error "unconstrained endpoints"
   }
 }
+
+# SPINE PASSAGE
+# The part of the spine beside the inner macro wall (history and persistence macros of
+# b1 and b2), halos included, in microns: {x1 y1 x2 y2}. It is the only way between the
+# bands near the middle of the core, so it holds no cells, only wires.
+proc spine_passage {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_branch\\?\[([12])\\?\]\.u_(hist|pers)} [$inst getName] -> branch kind]} continue
+    dict set boxes $kind$branch [$inst getBBox]
+  }
+  foreach key {hist1 hist2 pers1 pers2} {
+    if {![dict exists $boxes $key]} { error "spine passage: no macro $key" }
+  }
+  set x1 [expr {[[dict get $boxes hist1] xMax] / double($dbu)}]
+  set x2 [expr {[[dict get $boxes pers1] xMin] / double($dbu)}]
+  set y1 [expr {[[dict get $boxes hist2] yMin] / double($dbu) - 10.0}]
+  set y2 [expr {[[dict get $boxes hist1] yMax] / double($dbu) + 10.0}]
+  return [list $x1 $y1 $x2 $y2]
+}

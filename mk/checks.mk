@@ -1,12 +1,62 @@
-# SCAN AND RESET CHECKS
-# scan-sim reads a copy of the stage's database, which is not a prerequisite here, so
-# that a check never starts the flow.
+# OWN CHECKS
+# The checks read the stage's database but do not depend on it, so that a check never
+# starts the flow. Each has a self-test that spoils its input and must see it fail.
 SCAN_STAGE ?= place
+AREA_STAGE ?= cts
+CHECK_ENV := TOP=$(TOP) BUILD=$(BUILD) THREADS=$(THREADS) MACROS="$(MACROS)"
 
-.PHONY: scan-sim x-check
+.PHONY: scan-sim x-check area clock-report eco-estimate checks-selftest scan-sim-selftest x-check-selftest clocks-selftest area-selftest
 
 scan-sim:
 	python3 scripts/scan_shift.py --odb $(BUILD)/$(SCAN_STAGE).odb --out build/scan-sim/$(SCAN_STAGE)
 
 x-check:
 	scripts/x_after_reset.sh
+
+area:
+	$(CHECK_ENV) AREA_STAGE=$(AREA_STAGE) $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/$(AREA_STAGE)_area.log
+
+# The clock targets on any stage's database, each corner in a session of its own.
+clock-report:
+	{ status=0; for corner in slow typ fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; exit $$status; } 2>&1 | tee $(BUILD)/$(CLOCK_STAGE)_clocks.log
+
+# Hold endpoints near their target at the fast corner and nets above 0.75 ns at the slow
+# one, on the sign-off run's parasitics of each corner.
+ECO_STAGE ?= final
+eco-estimate:
+	{ for corner in fast slow; do \
+	  ECO_STAGE=$(ECO_STAGE) ECO_CORNER=$$corner ECO_SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1) \
+	    $(OPENROAD) scripts/eco_estimate.tcl || exit 1; \
+	done; } 2>&1 | tee $(BUILD)/$(ECO_STAGE)_eco.log
+
+checks-selftest: scan-sim-selftest x-check-selftest clocks-selftest area-selftest
+
+# One scan flop's enable tied low in the netlist.
+scan-sim-selftest:
+	scripts/expect_fail.sh 'scan-sim: FAIL.*does not shift' \
+	  python3 scripts/scan_shift.py --odb $(BUILD)/$(SCAN_STAGE).odb --out build/scan-sim/selftest --spoil
+
+# A copy of the RTL whose csi_valid register has no reset and holds its own value.
+x-check-selftest:
+	rm -rf build/x-check-selftest
+	mkdir -p build/x-check-selftest
+	cp -r rtl build/x-check-selftest/rtl
+	sed -i -e 's/csi_valid <= 1.b0;/csi_valid <= csi_valid;/' \
+	  -e 's/csi_valid <= out_valid;/csi_valid <= csi_valid | out_valid;/' build/x-check-selftest/rtl/csi_combiner.sv
+	grep -q 'csi_valid <= csi_valid | out_valid;' build/x-check-selftest/rtl/csi_combiner.sv
+	X_CHECK_OUT=build/x-check-selftest/out scripts/expect_fail.sh 'x-check: FAIL' \
+	  scripts/x_after_reset.sh build/x-check-selftest/rtl
+
+# Six delay cells ahead of one register's clock pin, on the unrouted tree.
+clocks-selftest:
+	$(CHECK_ENV) CLOCK_STAGE=cts CLOCK_CORNER=slow CLOCK_SELFTEST=1 scripts/expect_fail.sh 'FAIL core_clk (insertion|skew)' \
+	  $(OPENROAD) scripts/clock_report.tcl
+	$(CHECK_ENV) CLOCK_STAGE=cts CLOCK_CORNER=fast CLOCK_SELFTEST=1 scripts/expect_fail.sh 'FAIL [0-9]+ back-to-back' \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+# 10,000 delay cells named as hold buffers added in memory.
+area-selftest:
+	$(CHECK_ENV) AREA_STAGE=$(AREA_STAGE) AREA_SELFTEST=1 scripts/expect_fail.sh 'FAIL hold buffers' \
+	  $(OPENROAD) scripts/area_report.tcl

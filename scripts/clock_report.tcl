@@ -36,6 +36,65 @@ if {$routed} {
 set max_insertion 2.7
 set max_skew 0.6
 set max_slew 0.150
+set max_clock_transition 0.5
+set max_pair_skew 0.1
+
+# BACK-TO-BACK PAIRS
+# A register whose output reaches another register's D pin through buffers and delay
+# cells only (hold buffers included), with nothing else on the way.
+proc is_register {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc pair_captures {inst} {
+  set captures {}
+  set nets [list [[$inst findITerm Q] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[is_register $load] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend captures $load
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return $captures
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  foreach capture [pair_captures $inst] {
+    if {$capture ne $inst} { lappend pairs [list $inst $capture] }
+  }
+}
+if {![llength $pairs]} { error "no back-to-back register pairs found" }
+
+# SELF-TEST
+# CLOCK_SELFTEST=1 spoils the tree in memory before measuring: six delay cells go in
+# series ahead of the clock pin of the first register of a pair, and the report must
+# then fail. The database is not written.
+if {[info exists ::env(CLOCK_SELFTEST)] && $::env(CLOCK_SELFTEST)} {
+  if {$routed} { error "the self-test needs an unrouted database" }
+  set victim [lindex $pairs 0 0]
+  for {set i 0} {$i < 6} {incr i} {
+    set pin [get_pins [$victim getName]/CLK]
+    insert_buffer -net [[[$victim findITerm CLK] getNet] getName] -load_pins [list $pin] \
+      -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name clock_selftest_$i
+  }
+  estimate_parasitics -placement
+  puts "clocks: self-test, six delay cells ahead of [$victim getName]/CLK"
+}
 
 # SINKS
 # Every register and SRAM clock pin, with its clock, late arrival and slew.
@@ -76,6 +135,64 @@ dict for {clock entries} $sinks {
       puts "FAIL $clock: $over clock pins over [expr {1000 * $max_slew}] ps"
       incr failures
     }
+  }
+}
+
+# Back-to-back pairs at the fast corner.
+if {$corner eq "fast"} {
+  set worst 0.0
+  set worst_pair ""
+  set over 0
+  set crossing 0
+  foreach pair $pairs {
+    lassign $pair launch capture
+    set launch_clocks [get_property [get_pins [$launch getName]/CLK] clocks]
+    set capture_clocks [get_property [get_pins [$capture getName]/CLK] clocks]
+    if {[llength $launch_clocks] != 1 || [llength $capture_clocks] != 1} { error "pair [$launch getName] to [$capture getName] has no single clock" }
+    if {[get_name $launch_clocks] ne [get_name $capture_clocks]} {
+      incr crossing
+      continue
+    }
+    set skew [expr {abs([get_property [get_pins [$launch getName]/CLK] arrival_max_rise] - \
+      [get_property [get_pins [$capture getName]/CLK] arrival_max_rise])}]
+    if {$skew > $worst} {
+      set worst $skew
+      set worst_pair "[$launch getName] to [$capture getName]"
+    }
+    if {$skew > $max_pair_skew} { incr over }
+  }
+  puts [format "clocks: %d back-to-back register pairs in one clock at %s (%d between clocks left out), worst skew %.3f ns (%s)" \
+    [expr {[llength $pairs] - $crossing}] $corner $crossing $worst $worst_pair]
+  if {$over} {
+    puts "FAIL $over back-to-back register pairs over $max_pair_skew ns of skew"
+    incr failures
+  }
+}
+
+# Clock transition on every pin of a clock net at the slow corner.
+if {$corner eq "slow"} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+      if {$slew > $max_clock_transition} { incr over }
+    }
+  }
+  if {!$count} { error "no clock nets found" }
+  puts [format "clocks: %d clock-net pins at %s, worst transition %.3f ns (%s)" $count $corner $worst $worst_pin]
+  if {$over} {
+    puts "FAIL $over clock-net pins over $max_clock_transition ns of transition"
+    incr failures
   }
 }
 

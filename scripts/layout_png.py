@@ -48,7 +48,20 @@ def write_png(image, path):
         file.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def main(boxes_path, png_path):
+def congestion_boxes(report_path):
+    """Boxes (um) of the global cells over capacity in a router congestion report."""
+    boxes = []
+    with open(report_path) as file:
+        for line in file:
+            if line.strip().startswith("bbox"):
+                match = re.search(r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if not match:
+                    raise SystemExit(f"{report_path}: unparsed box: {line.strip()}")
+                boxes.append(tuple(float(value) for value in match.groups()))
+    return boxes
+
+
+def main(boxes_path, png_path, congestion_path=None):
     with open(boxes_path) as file:
         lines = [line.split() for line in file if line.strip()]
     _, _, x0, y0, x1, y1 = lines[0]
@@ -72,8 +85,13 @@ def main(boxes_path, png_path):
         fill(box, colour(name, master))
     for _, name, _, *box in (line for line in lines[1:] if line[0] == "pin"):
         fill(box, (0, 0, 0), grow=1)
+    # Global cells over capacity, in red over everything else
+    if congestion_path:
+        dbu = int(lines[0][1])
+        for box in congestion_boxes(congestion_path):
+            fill([value * dbu for value in box], (255, 0, 0), grow=1)
     write_png(image, png_path)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

@@ -33,12 +33,15 @@ proc macro_box {pattern} {
 
 set west_x [lindex [macro_box {g_branch*0*.u_hist.u_macro}] 0]
 set east_x [lindex [macro_box {g_branch*0*.u_pers.u_macro}] 2]
+# A row's bottom is the highest bottom edge of its two macros and its top the lowest top
+# edge, so that the middle region takes the pocket between the persistence macros.
 set row_bottom {}
 set row_top {}
 foreach branch {0 1 2 3} {
   set hist [macro_box "g_branch*$branch*.u_hist.u_macro"]
-  lappend row_bottom [lindex $hist 1]
-  lappend row_top [lindex $hist 3]
+  set pers [macro_box "g_branch*$branch*.u_pers.u_macro"]
+  lappend row_bottom [expr {max([lindex $hist 1], [lindex $pers 1])}]
+  lappend row_top [expr {min([lindex $hist 3], [lindex $pers 3])}]
 }
 
 # REGIONS
@@ -46,7 +49,7 @@ set regions [list \
   [list west_strip $core_x0 $core_y0 $west_x $core_y1] \
   [list east_strip $east_x $core_y0 $core_x1 $core_y1] \
   [list band_a $west_x [lindex $row_top 1] $east_x [lindex $row_bottom 0]] \
-  [list middle_channel $west_x [lindex $row_top 2] $east_x [lindex $row_bottom 1]] \
+  [list middle $west_x [lindex $row_top 2] $east_x [lindex $row_bottom 1]] \
   [list band_b $west_x [lindex $row_top 3] $east_x [lindex $row_bottom 2]] \
   [list north_rows $west_x [lindex $row_bottom 0] $east_x $core_y1] \
   [list south_rows $west_x $core_y0 $east_x [lindex $row_top 3]]]

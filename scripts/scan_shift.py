@@ -185,6 +185,23 @@ def write_cell_models(out):
     return models
 
 
+# SELF-TEST
+# The middle scan flop of the netlist gets its scan enable tied low, as a broken enable
+# net would leave it. Tracing still finds the chain through its SD pins, so only the
+# simulation can tell.
+def spoil(netlist, out):
+    text = netlist.read_text()
+    flops = list(re.finditer(r"(sg13g2_sdf\w+\s+\S+\s*\()([^;]*?)(\.SCE\()([^()]*)(\))", text))
+    if not flops:
+        raise Failure("self-test: no scan flop with an SCE pin in the netlist")
+    flop = flops[len(flops) // 2]
+    start, end = flop.span(4)
+    print(f"scan-sim: self-test, SCE of the flop at offset {start} tied low")
+    spoiled = out / "spoiled.v"
+    spoiled.write_text(text[:start] + "1'b0" + text[end:])
+    return spoiled
+
+
 # SHIFT SIMULATION
 # Each chain gets a pseudo-random stream of its own, so a chain that is a flop short or
 # long, or that carries another chain's bits, matches at no lag.
@@ -234,6 +251,8 @@ def main():
     parser.add_argument("--odb", type=Path, help="database to read instead of the stage's")
     parser.add_argument("--netlist", type=Path, help="netlist to simulate instead of a database")
     parser.add_argument("--out", type=Path, help="work folder, build/scan-sim/STAGE by default")
+    parser.add_argument("--spoil", action="store_true",
+                        help="self-test: tie one scan flop's scan enable low in the netlist; the check must fail")
     args = parser.parse_args()
 
     out = (args.out or ROOT / "build" / "scan-sim" / ("netlist" if args.netlist else args.stage)).resolve()
@@ -244,6 +263,8 @@ def main():
         netlist = args.netlist if args.netlist else write_netlist(odb, out)
         if not netlist.is_file():
             raise Failure(f"{netlist} is missing")
+        if args.spoil:
+            netlist = spoil(netlist, out)
         instances, loads = read_netlist(netlist)
         chains, scan_flops, problems = trace_chains(instances, loads)
         models = write_cell_models(out)

@@ -1,0 +1,37 @@
+source flow/tech.tcl
+
+read_db $build/cts.odb
+set block [ord::get_db_block]
+read_views
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# GLOBAL ROUTE
+source flow/routing_layers.tcl
+pin_access
+set congestion $build/groute_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+  write_db $build/groute_overflow.odb
+  error "global route overflows ($message); see $congestion and $build/groute_overflow.odb"
+}
+
+# ANTENNAS
+# Diodes go in beside their gates and their nets are rerouted at once, so nothing else
+# moves after the global route.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "groute: %s corner at global route, setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
+write_db $build/groute.odb
