@@ -134,11 +134,19 @@ module csi_sequencer
   endfunction
 
   // INPUT REGISTERS
+  // Index checks that depend on the index alone are decoded as the index is taken, so
+  // that the checks ahead of the SRAM read enables and addresses start from registers:
+  // in_mod3 is in_index modulo 3, in_zero is in_index == 0, in_last[m] is in_index ==
+  // last_carrier(m), and in_follows is in_index == the previous in_index + 1.
   logic        in_valid;
   logic        in_start;
   logic [12:0] in_index;
   logic [1:0]  in_mode;
   logic [1:0]  in_kind;
+  logic [1:0]  in_mod3;
+  logic        in_zero;
+  logic [3:1]  in_last;
+  logic        in_follows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,12 +155,22 @@ module csi_sequencer
       in_index <= '0;
       in_mode <= '0;
       in_kind <= '0;
+      in_mod3 <= '0;
+      in_zero <= 1'b1;
+      in_last <= '0;
+      in_follows <= 1'b0;
     end else begin
       in_valid <= br_valid;
       in_start <= br_symbol_start;
       in_index <= br_index;
       in_mode <= br_mode;
       in_kind <= br_kind;
+      in_mod3 <= modulo3(br_index);
+      in_zero <= br_index == '0;
+      for (int m = 1; m <= 3; m++) begin
+        in_last[m] <= br_index == last_carrier(2'(m));
+      end
+      in_follows <= br_index == in_index + 13'd1;
     end
   end
 
@@ -187,7 +205,6 @@ module csi_sequencer
   // SYMBOL STATE
   sequence_t   seq_state;
   logic [1:0]  symbol_mode;
-  logic [12:0] expected_index;
   logic        symbol_warm;
   logic [2:0]  warm_count;
   logic [1:0]  warm_phase;
@@ -224,11 +241,11 @@ module csi_sequencer
   assign in_run = state_now == SEQ_RUN;
   assign in_end = state_now == SEQ_END;
   assign start_seen = in_valid & in_start;
-  assign index_zero = in_index == '0;
+  assign index_zero = in_zero;
   assign mode_legal = in_mode != 2'd0;
-  assign index_mod3 = modulo3(in_index);
+  assign index_mod3 = in_mod3;
   assign is_pilot = in_kind == KIND_PILOT;
-  assign at_last = in_index == last_carrier(symbol_mode);
+  assign at_last = in_last[symbol_mode == 2'd0 ? 2'd3 : symbol_mode];
   assign accepted = start_seen & index_zero & mode_legal & ~march_hold;
 
   always_comb begin
@@ -245,7 +262,9 @@ module csi_sequencer
     end
     cause = '0;
     cause[CAUSE_GAP] = in_run & ~in_valid;
-    cause[CAUSE_JUMP] = continuing & (in_index != expected_index);
+    // In run the carrier before this one was live, so the expected index is the
+    // previous in_index + 1 and in_follows decides the jump.
+    cause[CAUSE_JUMP] = continuing & ~in_follows;
     cause[CAUSE_PAST_LAST] = in_end & in_valid & ~in_start;
     cause[CAUSE_START_INDEX] = ~march_hold & start_seen & ~index_zero;
     cause[CAUSE_EARLY_START] = in_run & accepted;
@@ -331,7 +350,6 @@ module csi_sequencer
     if (!rst_n) begin
       seq_state <= SEQ_IDLE;
       symbol_mode <= 2'd0;
-      expected_index <= '0;
       symbol_warm <= 1'b0;
       warm_count <= '0;
       warm_phase <= '0;
@@ -359,10 +377,6 @@ module csi_sequencer
       if (accepted) begin
         symbol_mode <= in_mode;
         symbol_warm <= warm_new;
-      end
-
-      if (live) begin
-        expected_index <= in_index + 13'd1;
       end
 
       warm_count <= count_checked + 3'(completes & carrier_warm);
