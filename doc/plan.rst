@@ -323,18 +323,24 @@ Modes and test
 Size
 ----
 
-The first synthesis (runs/r01_first_synthesis.rst) gave 71,915 cells at 7 taps and 69,437 at 5 taps, with 11,366 flip-flops and 1.071 mm2 of cells before scan. Both are more than twice the planned 32,000, so WINDOW_TAPS was set to 5, the accepted size nearest the plan. Scan flops raise the cell area to 1.237 mm2.
+The first synthesis (runs/r01_first_synthesis.rst) gave 71,915 cells at 7 taps and 69,437 at 5 taps, with 11,366 flip-flops and 1.071 mm2 of cells before scan. Both are more than twice the planned 32,000, so WINDOW_TAPS was set to 5, the accepted size nearest the plan. The synthesis of the frozen RTL (commit 56a2256, build/csi_top/synth_stat.txt) gives 70,376 cells and 1.078 mm2 before scan; scan flops raise the cell area to 1.242 mm2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 56a2256, after the last changes that the layout runs called for: the March compare moved into the memory wrappers (runs/r04_global_route.rst) and the index checks decoded as the index is taken (runs/r07_route_repair.rst). From here an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it. The outline is fixed with the freeze: at 53% utilization and 1.6:1 the frozen synthesis gives a core of 2,304.00 x 1,440.18 um (3.318 mm2) inside a die of 2,324.16 x 1,462.86 um (3.400 mm2).
 
 Floorplan
 ---------
 
-We define utilization as standard-cell area after scan over core area less macro area. The eight macros take 0.973 mm2. At 53% the core is 0.973 + 1.237 / 0.53 = 3.31 mm2, which at 1.6:1 and snapped to the rows (3.78 um) and sites (0.48 um) gives a core of 2,300.16 x 1,436.40 um inside a die of 2,320.32 x 1,459.08 um. The command's utilisation_pct, which counts the macros too, is 66.9% for this outline.
+We define utilization as standard-cell area after scan over core area less macro area. The eight macros take 0.973 mm2. At 53% the core is 0.973 + 1.242 / 0.53 = 3.32 mm2, which at 1.6:1 and snapped to the rows (3.78 um) and sites (0.48 um) gives the frozen core of 2,304.00 x 1,440.18 um inside a die of 2,324.16 x 1,462.86 um (flow/floorplan.tcl computes it from the scan netlist). The command's utilisation_pct, which counts the macros too, is 66.8% for this outline.
 
 - Four macro rows, one per branch, b0 at the north core edge to b3 at the south. In each row the history SRAM is at the west and the persistence SRAM at the east, with a 40 um spine between them for the clock trunk, register fan-out and the CSI gather.
-- Rows b0 and b2 are R0 with pins facing south, rows b1 and b3 MX with pins facing north. Band A (330.5 um) lies between b0 and b1 and holds both branches' logic, band B between b2 and b3. The history macros of b1 and b2 stand back to back with their 5 um halos meeting. A 56 um channel between them filled with band logic whose wires could reach the band only around the macros, and the first global route overflowed there (runs/r04_global_route.rst). The shorter persistence macros of b1 and b2 leave a middle pocket east of the spine, which holds the sequencer and register file.
-- The west strip (461.3 um) takes the branch inputs, input registers and pilot error logic. The east strip (229.9 um) takes the weight units, the combiner and the output registers. The strips share what the macro columns leave in the plan's 225:112 ratio.
-- Halos are 5 um on the backs and sides of the macros and 10 um on the pin edges. The persistence macros are 72.6 um shorter than the history ones, and the pockets this leaves take the AHB slave (north) and the March engine, reset synchronizer and clock entry (south).
-- Pins are on Metal2 north and south and Metal3 west and east, only where no macro lies behind them: branch inputs west in branch order (b0 north), CSI east, AHB north, clock, reset, scan and BIST south.
+- Rows b0 and b2 are R0 with pins facing south, rows b1 and b3 MX with pins facing north. Band A (332.4 um) lies between b0 and b1 and holds both branches' logic, band B between b2 and b3. The history macros of b1 and b2 stand back to back with their 5 um halos meeting, and in every row the persistence macro lines up with the history macro's back. The room that its shorter height (72.6 um less) leaves therefore opens on the band in front of its pins. A channel between b1 and b2, or a pocket behind a persistence macro, filled with band logic whose wires could reach the band only around the macros, and global routing overflowed or took detours of up to 1 mm there (runs/r04_global_route.rst, runs/r05_first_route.rst).
+- The west strip (463.7 um) takes the branch inputs, input registers and pilot error logic. The east strip (231.4 um) takes the weight units, the combiner and the output registers. The strips share what the macro columns leave in the plan's 225:112 ratio. The sequencer, register file, AHB slave, March engine and reset synchronizer are placed freely.
+- The spine passage, the 40 um of spine beside the inner wall of b1 and b2 macros with their halos, holds no cells and keeps Metal2 for wires: it is the only way between the bands near the middle of the core. Clock gates whose registers lie on both sides of the wall are cloned, one copy on each side.
+- Halos are 5 um on the backs and sides of the macros and 10 um on the pin edges.
+- Pins are on Metal2 north and south and Metal3 west and east, only where no macro lies behind them: branch inputs west in branch order (b0 north), CSI east, AHB north over the east strip, the clock at the foot of the spine, and reset, scan and BIST south over the east strip.
 - Signals use Metal1 to Metal5. The grid is Metal1 followpins, Metal5 straps across the SRAMs' Metal4 supply pins (2 um at a 20 um pitch), and TopMetal1 straps over the whole core (2.2 um at a 75.6 um pitch), which are the block's supply pins. TopMetal2 is left to the chip.
 - The clock enters at the south end of the spine. Insertion must stay at or under 2.7 ns and skew at or under 0.6 ns over every register and SRAM clock pin at the slow corner, clock pins within 150 ps of slew at the typical corner, and back-to-back register pairs within 0.1 ns at the fast corner.
 

@@ -3,6 +3,7 @@ source flow/tech.tcl
 read_db $build/place.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set db [ord::get_db]
 read_views
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
@@ -55,6 +56,21 @@ foreach gate [$block getInsts] {
 detailed_placement
 puts "cts: $cloned clock gates cloned across the inner wall"
 
+# SRAM CLOCK PINS
+# The builder puts the SRAMs with the clock gates on a tree of their own, which in r07
+# clocked them about 0.9 ns after the registers around them; that cost hold buffers on
+# every address pin and setup on the paths into the macros (runs/r07_route_repair.rst).
+# Their clock pins are taken off the root net here and hung on the register tree after
+# it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm A_CLK]
+  if {[[$iterm getNet] getName] ne "core_clk"} { error "[$inst getName]/A_CLK is not on core_clk" }
+  $iterm disconnect
+  lappend srams $inst
+}
+
 # CLOCK TREES
 # Liberty's fanout limit of 8 holds on clock nets too. Leaf clusters of 4 registers
 # gave 0.1 ns less skew than clusters of 8.
@@ -89,6 +105,50 @@ foreach port {core_clk fab_clk} {
     set y [expr {[$box yMin] > [$core yMin] ? [$core yMax] - $height : [$core yMin]}]
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   }
+}
+detailed_placement
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the nearest leaf
+# net of the ungated register tree that no other SRAM uses. Hung on the leaf directly,
+# the pins saw up to 0.29 ns of slew at the slow corner through stubs of up to 700 um.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match *core_clk_regs [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$registers && [llength [$net getITerms]] < 9} { lappend leaves [list $net [$driver getInst]] }
+}
+if {[llength $leaves] < [llength $srams]} { error "too few leaf nets of the register tree" }
+set used {}
+foreach sram $srams {
+  set pin [$sram findITerm A_CLK]
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net buffer
+    if {[$net getName] in $used} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $px) + abs($by - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  set leaf_net [lindex $best 1]
+  lappend used [$leaf_net getName]
+  set name [$sram getName]_clock
+  set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $leaf_net
+  [$driver findITerm X] connect $net
+  $pin connect $net
+  $driver setLocation $px $py
+  $driver setPlacementStatus PLACED
+  puts [format "cts: %s/A_CLK buffered from %s, %.0f um away" [$sram getName] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
 }
 detailed_placement
 

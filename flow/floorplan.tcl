@@ -97,11 +97,11 @@ set west_strip [snap_down [expr {$strips * $west_share}] $site_width]
 set hist_x [expr {$core_x + $west_strip}]
 set pers_x [expr {$hist_x + $sram_width + $spine}]
 
-# Row y of each branch. In the edge rows b0 and b3 the persistence macro lines up with
-# the history pin edge, which leaves pockets at the north and south core edges for the
-# AHB slave and the March engine. In the inner rows b1 and b2 it lines up with the
-# history macro's back, so the four inner macros form one wall between the bands with
-# no pocket inside it, and the bands gain the step in front of the persistence pins.
+# Row y of each branch. In every row the persistence macro lines up with the history
+# macro's back, so that the space its shorter height leaves opens on the band in front of
+# its pins. Lined up with the pin edges, it left pockets behind the persistence macros
+# of b0 and b3 and between those of b1 and b2, which the placer filled with band logic
+# whose wires could then reach the band only around the macros (runs/r04 and r05).
 set top [expr {$core_y + $core_height}]
 set row_y [dict create]
 dict set row_y 0 [list R0 [expr {$top - $hist_height}]]
@@ -113,7 +113,7 @@ foreach branch {0 1 2 3} {
   lassign [dict get $row_y $branch] orient y
   set y [snap_down [expr {$y - $core_y}] $row_height]
   set y [expr {$core_y + $y}]
-  if {$branch in {0 1}} {
+  if {$orient eq "MX"} {
     set pers_y $y
   } else {
     set pers_y [expr {$y + $hist_height - $pers_height}]
@@ -246,20 +246,20 @@ foreach branch {0 1 2 3} {
 }
 place_group east [list csi_valid csi_symbol_start {*}[bus csi_combined 6]] [expr {$middle + 4 * $pitch_side}] $pitch_side
 
-# AHB, north, over the pocket above persistence SRAM b0
+# AHB, north, over the east strip
 set pitch_edge 2.4
 set ahb [list fab_clk fab_rst_n ahb_hsel {*}[bus ahb_htrans 2] ahb_hready ahb_hwrite {*}[bus ahb_hsize 3] \
   {*}[bus ahb_haddr 12] {*}[bus ahb_hwdata 32] ahb_hreadyout ahb_hresp {*}[bus ahb_hrdata 32] ahb_irq]
-set pocket [[dict get $pers 0] getBBox]
-set pocket_centre [expr {([um [$pocket xMin]] + [um [$pocket xMax]]) / 2}]
-place_group north $ahb [expr {$pocket_centre - [llength $ahb] * $pitch_edge / 2}] $pitch_edge
+set east_strip_x [expr {[um [[[dict get $pers 0] getBBox] xMax]] + $halo_side + $reach}]
+set ahb_pitch [expr {floor(($core_x + $core_width - 2.0 - $east_strip_x) / [llength $ahb] / 0.48) * 0.48}]
+if {$ahb_pitch < 0.96} { error "the east strip is too narrow for the AHB pins" }
+place_group north $ahb $east_strip_x $ahb_pitch
 
-# Clock at the foot of the spine, then reset, scan and BIST over the south pocket
+# Clock at the foot of the spine, then reset, scan and BIST over the east strip
 set spine_centre [expr {$hist_x + $sram_width + $spine / 2}]
 place_group south core_clk $spine_centre $pitch_edge
 set test [list core_rst_n test_mode scan_en {*}[bus scan_in 8] {*}[bus scan_out 8] bist_start bist_done bist_fail]
-set pocket [[dict get $pers 3] getBBox]
-place_group south $test [expr {[um [$pocket xMin]] + $halo_side + 10}] $pitch_edge
+place_group south $test $east_strip_x $pitch_edge
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] has no pin" }

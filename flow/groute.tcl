@@ -17,6 +17,25 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_iterati
   error "global route overflows ($message); see $congestion and $build/groute_overflow.odb"
 }
 
+# TIMING REPAIR ON THE GLOBAL ROUTES
+# After the tree, slack on the routed wires of r07 fell from -0.22 to -2.4 ns, mostly where
+# hold buffers at macro pins drive long wires (runs/r07_route_repair.rst). Design rules,
+# then setup and hold are repaired on the global-route parasitics, and the changed nets
+# are routed again incrementally after legalisation.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.01
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_timing.rpt
+
 # ANTENNAS
 # Diodes go in beside their gates and their nets are rerouted at once, so nothing else
 # moves after the global route.

@@ -9,14 +9,15 @@ source $platform/setRC.tcl
 source flow/routing_layers.tcl
 
 # DETAILED ROUTE
-# Signals may use Metal1 to Metal5.
+# Signal wires run on Metal2 to Metal5 (flow/routing_layers.tcl); Metal1 serves pin
+# access inside the cells.
 set drc_report $build/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 
 # A second round only when diodes were needed after the detailed route.
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
 
 set antennas [check_antennas]

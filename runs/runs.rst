@@ -43,3 +43,48 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - -
      - -
      - 1.475 mm2 cells; core_clk insertion 3.124 ns and skew 0.716 ns (missed)
+   * - r04
+     - first global route; probe with rules off
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 994 (probe)
+     - -
+     - middle channel and macro crossings; runs/r04_global_route.rst
+   * - r05
+     - inner wall closed, spine passage kept free
+     - global route
+     - -5.920
+     - -
+     - -0.257
+     - 0
+     - -
+     - 1.489 mm2 cells after the tree; pockets trap logic
+   * - r06
+     - clock gates cloned to groups of six (tree only)
+     - clock tree
+     - -0.021
+     - -0.023
+     - +0.010
+     - -
+     - -
+     - skew 1.76 ns; not taken (runs/r05_first_route.rst)
+   * - r07
+     - no pockets
+     - global route
+     - -3.197
+     - -
+     - -0.284
+     - 0
+     - -
+     - late SRAM clocks; runs/r07_route_repair.rst
+   * - r08
+     - SRAM clocks on the register tree, repair at global route
+     - global route
+     - +0.046
+     - 0
+     - +0.012
+     - 0
+     - -
+     - runs/r07_route_repair.rst

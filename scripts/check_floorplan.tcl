@@ -109,13 +109,10 @@ foreach branch {0 1 2 3} {
   set pers_box [$pers getBBox]
   set gap [um [expr {[$pers_box xMin] - [$hist_box xMax]}]]
   if {abs($gap - $spine) > 0.01} { lappend problems "branch $branch spine $gap um, plan $spine" }
-  # Edge rows b0 and b3 line up their pin edges, inner rows b1 and b2 their backs.
-  set pins_low [expr {$orient eq "R0"}]
-  set low [expr {$branch in {0 3} ? $pins_low : !$pins_low}]
-  set edge [expr {$branch in {0 3} ? "pin edges" : "backs"}]
-  set edge_hist [expr {$low ? [$hist_box yMin] : [$hist_box yMax]}]
-  set edge_pers [expr {$low ? [$pers_box yMin] : [$pers_box yMax]}]
-  if {$edge_hist != $edge_pers} { lappend problems "branch $branch $edge are not in line" }
+  # The two macros of a row line up their backs (R0 faces its pins south).
+  set back_hist [expr {$orient eq "R0" ? [$hist_box yMax] : [$hist_box yMin]}]
+  set back_pers [expr {$orient eq "R0" ? [$pers_box yMax] : [$pers_box yMin]}]
+  if {$back_hist != $back_pers} { lappend problems "branch $branch backs are not in line" }
   if {$previous_bottom ne "" && [$hist_box yMax] > $previous_bottom} { lappend problems "branch $branch is not south of branch [expr {$branch - 1}]" }
   set previous_bottom [$hist_box yMin]
 }

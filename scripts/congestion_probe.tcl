@@ -21,3 +21,16 @@ set iterations [expr {[info exists ::env(PROBE_ITERATIONS)] ? $::env(PROBE_ITERA
 global_route -allow_congestion -congestion_iterations $iterations \
   -congestion_report_file $::env(PROBE_REPORT) -verbose
 if {[info exists ::env(PROBE_DB)]} { write_db $::env(PROBE_DB) }
+
+# PROBE_TIMING=1 also reads the views and constraints and reports setup slack at the
+# slow corner on the global routes, which shows wires forced round the macros.
+if {[info exists ::env(PROBE_TIMING)] && $::env(PROBE_TIMING)} {
+  read_views
+  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+  read_constraints constraints/func.sdc
+  source $platform/setRC.tcl
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  estimate_parasitics -global_routing
+  puts [format "probe: setup slack at slow on global routes %.3f ns" [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+  report_checks -path_delay max -corner slow -fields {cap} -digits 3 -group_path_count 1
+}
