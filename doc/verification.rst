@@ -68,7 +68,7 @@ The signal is made as an equalizer would see it. Each branch has its own multipa
    * - errors
      - 35,815
      - 27, mode 1
-     - 2,547
+     - 2,555
      - every protocol error with ERROR_CAUSE, STATUS and STATE reads and W1C clears; GAP, JUMP and EARLY_START in trusted symbols
    * - settings
      - 16,661
@@ -76,17 +76,17 @@ The signal is made as an equalizer would see it. Each branch has its own multipa
      - 4,992
      - a warm-up that loses a symbol, HOLD set and cleared, per-symbol settings, saturation, zero interference, CTRL.RESTART
    * - nbi
-     - 18,508
-     - 12, mode 1
-     - 9,984
-     - narrowband interferers, persistence counts, erasure, NB_ENABLE off for a symbol, NB_ERASE changed, SEGCOUNT reads; flags held one LSB from flipping, pilot errors of every size
+     - 20,305
+     - 13, mode 1
+     - 11,232
+     - narrowband interferers, persistence counts, erasure, NB_ENABLE off for a symbol, NB_ERASE changed, SEGCOUNT reads; flags held one LSB from flipping in both tests, pilot errors of every size
    * - bist_reset
-     - 25,984
+     - 25,979
      - 15, mode 1
-     - 2,637
+     - 2,640
      - a fabric reset and a March run in mid-symbol, a second ``bist_start`` during the run, a core reset in mid-symbol
 
-All six together take 152,955 cycles.
+All six together take 154,752 cycles.
 
 workload
    We set INPUT_SHIFT 3, ALPHA 2, CSI_OFFSET 60, CSI_STEP 2, COMB_OFFSET 140 and COMB_STEP 0, so that the weights spread over their range. Two weak co-channel carriers on branch 3 are flagged and erased. After the last symbol we read STATUS, STATE, ERROR_CAUSE, two SEGCOUNT registers, ID and CONFIG. Of the trusted branch weights 8% are 0 and 2.5% are 31, and the combined weights spread from 0 to 63 with a median near 34.
@@ -103,7 +103,7 @@ settings
 nbi
    Branch 1 carries a spur on one carrier and on a pair of carriers, and branch 2 on one carrier near the upper band edge, in every symbol. Branch 3 has one from the first trusted symbol on, and branch 0 one in the first trusted symbol only. All of them lie off the pilot columns, so only the detector sees them. With NB_ERASE 2 the persistent spurs are erased in the first trusted symbol, none is erased in the symbol with NB_ENABLE off, and those flagged again are erased in the next. NB_ERASE is then raised to 3 for one symbol. SEGCOUNT 2, 5, 8 and 12 are read after each of these symbols from the last warm-up on.
 
-   Four directed symbols follow back to back, with NB_SEGMENT 0 and NB_ERASE 1, so that every flag erases its carrier and shows in SEGCOUNT. Natural traffic alone rarely brings 16q within one step of NB_LOCAL x M, so a one-LSB error in q, in the neighbour sum or in the comparison would go unseen. On every branch, five stretches of 56 carriers therefore carry detector powers that are flat around a base level with steps of one or two LSBs. The steps are chosen so that about a third of the carriers change their flag when their own q, or the neighbour sum A, moves by one LSB. NB_LOCAL is 16 with base levels from 1 to 30,000, and 17 and 15 with base levels from 6 to 16, where an odd factor still leaves the flag at the margin. The received values of a stretch are drawn among all pairs that give the wanted q, with both signs and magnitudes from 0 to 2,047, so the low bits of \|r\|^2 take all their values. All 13 SEGCOUNT registers are read in every directed symbol.
+   Five directed symbols follow back to back with NB_ERASE 1, so that every flag erases its carrier and shows in SEGCOUNT. In the first four NB_SEGMENT is 0 and the local test alone decides. Natural traffic alone rarely brings 16q within one step of NB_LOCAL x M, so a one-LSB error in q, in the neighbour sum or in the comparison would go unseen. On every branch, five stretches of 56 carriers therefore carry detector powers that are flat around a base level with steps of one or two LSBs. The steps are chosen so that about a third of the carriers change their flag when their own q, or the neighbour sum A, moves by one LSB. NB_LOCAL is 16 with base levels from 1 to 30,000, and 17 and 15 with base levels from 6 to 16, where an odd factor still leaves the flag at the margin. The received values of a stretch are drawn among all pairs that give the wanted q, with both signs and magnitudes from 0 to 2,047, so the low bits of \|r\|^2 take all their values. All 13 SEGCOUNT registers are read in every directed symbol.
 
    The same symbols set a pilot error of chosen size on every pilot of every branch, through the channel estimate, which only enters the weights at data carriers. The magnitude of E is spread evenly on a log scale, with INPUT_SHIFT and ALPHA per symbol as below, and the WEIGHT offsets keep most of the weights off 0 and 31. The partial products that carry into bit 21 of P from bit 12 of a component are only nonzero when that component exceeds 4,096, so one symbol runs with INPUT_SHIFT 10, which keeps Pe below saturation up to 8,192.
 
@@ -130,6 +130,12 @@ nbi
         - 4
         - 0
         - 256 to 1,024
+      * - 0
+        - 6
+        - 0
+        - 256 to 2,048
+
+   The fifth directed symbol tests the segment levels in the same way. NB_LOCAL is 0, so the local test passes for every q above 0, and NB_SEGMENT is 16. Every carrier of segment s on branch b gets a q of G or G + 1 at random, where G is the level of that segment and branch that the fourth directed symbol leaves. About half the carriers of each segment are then flagged, and a level one LSB off, or a level taken from the wrong symbol or at the wrong carrier, turns about half the flags of its segment. The SEGCOUNT reads and the erased weights show it.
 
 bist_reset
    A fabric reset falls at carrier 300 of a trusted symbol and must not disturb a word, and PILOT is read 8 cycles after it. ``bist_start`` rises at carrier 900 of the same symbol, so weights are 0 from 12 carriers before the run's start, traffic continues through the run, and ``bist_start`` rises again 2,000 cycles into it. STATE reads 0x41 during the run and STATUS.BIST is set after it. After a second warm-up, ``core_rst_n`` is held low for 5 cycles at carrier 702 of a trusted symbol while the carriers continue. A new symbol starts in the first cycle that can be taken, and the registers read their reset values until they are written again.
@@ -164,3 +170,29 @@ Testbench runs
 --------------
 
 tb/csi_tb.sv has seven runs: one for each case (``+test=workload``, ``modes``, ``errors``, ``settings``, ``nbi``, ``bist_reset``) and ``+test=ahb``. In the case runs it also checks on its own that every data carrier presented while the block is armed gives exactly one word LATENCY cycles later, and that weights are 0 in warm-up. The workload run prints ``FIGURE symbol_cycles`` (the mean interval between successive ``csi_symbol_start`` words), ``FIGURE latency_cycles`` (measured at the ports) and ``FIGURE window_taps`` (read from CONFIG).
+
+Surviving mutants
+-----------------
+
+The mutant draw of the sign-off command leaves these survivors. We checked each against the RTL and the specification, and no port can see any of them, so they have no test. The bars allow for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - why no port sees it
+   * - persistence write-back entry 0 of branch 1 with its gate held open
+     - The entry's 32 fields are loaded by its own word's carriers in consecutive cycles, and the word is written in the next cycle, before any extra load takes effect. Only a symbol start exactly 16 cycles after a last carrier delays that write, and the one extra load then falls on the field after the mode's last carrier, which no carrier of that mode reads and which the warm-up of any larger mode rewrites before it is read.
+   * - control pipeline gate of the sequencer open whenever the core is out of reset
+     - The gate only changes what the control lines hold after the pipeline has drained. Every consumer of those lines is clocked or qualified by the valid bit of its own stage, or reads a line that is 0 for an empty slot, so the extra values never reach a register that matters.
+   * - bit 1 of a zero row bit in the branch 0 \|r\|^2 tree set to 1
+     - It adds 2 to rx_re^2 + rx_im^2. That changes q = \|r\|^2 >> 8 only when \|r\|^2 mod 256 is 254 or 255, and a sum of two squares is never 6 or 7 modulo 8.
+   * - PRBS register without reset
+     - It is loaded with all ones at every accepted symbol start, and only the pilot signs of live carriers, which follow a start without a gap, reach any state.
+   * - PRBS stepped in cycles without a carrier
+     - A cycle without a carrier in run is a GAP error, so between an accepted start and its last live carrier every cycle carries one and the sequence is the same.
+   * - register file read data loaded on writes too
+     - ``ahb_hrdata`` takes the core's read data only at the end of an OKAY read, and each such read has its own access in the core, which reloads the read data after any earlier write.
+   * - persistence field 21 of entry 0 of branch 0 not cleared at the last carrier
+     - This reaches only mode 3, whose last word ends at field 16, and carrier 5,621 exists in no mode, so its count is never read.

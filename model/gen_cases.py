@@ -267,6 +267,21 @@ def detector_levels(rng, length, local, base, steps=300):
     return levels
 
 
+def segment_margins(rng, previous, mode, factor):
+    """Detector powers for every carrier at or one above factor x G / 16, G being the level of its segment
+    that the previous symbol leaves; stretches as shape_symbol takes them."""
+    stretches = []
+    for branch in range(4):
+        powers = [(line.values[4 * branch] ** 2 + line.values[4 * branch + 1] ** 2) >> 8 for line in previous]
+        for segment in range(model.NUM_SEGMENTS):
+            first = segment * SEGMENT_CARRIERS[mode]
+            last = model.segment_last(segment, mode)
+            level = sum(powers[first:last + 1]) >> (6 + mode)
+            edge = factor * level // 16
+            stretches.append((branch, first, [edge + rng.randint(0, 1) for _ in range(last + 1 - first)]))
+    return stretches
+
+
 def shape_symbol(lines, rng, stretches, error_range):
     """Set detector stretches (branch, first, levels) and a pilot error of chosen size on every pilot."""
     values = [list(line.values) for line in lines]
@@ -476,26 +491,34 @@ def case_nbi():
 
     # flags one LSB from flipping and pilot errors of every size; the first directed symbol
     # starts after an idle gap, so that its start carrier meets an empty detector pipeline,
-    # and each later one follows back to back with its factors written in its predecessor
+    # and each later one follows back to back with its factors written in its predecessor.
+    # The last one turns the local test off and holds every carrier at the segment test's
+    # margin, against the levels that the symbol before it leaves.
     rng = random.Random(25)
     directed = [
-        (16, pilot_register(6, 0), (256, 2048), (1, 30000), weight_register(40, 2, 120, 0)),
-        (17, pilot_register(8, 1), (512, 4096), (6, 16), weight_register(40, 1, 100, 1)),
-        (15, pilot_register(10, 0), (2048, 8192), (6, 16), weight_register(30, 0, 60, 0)),
-        (16, pilot_register(4, 0), (256, 1024), (1, 30000), weight_register(20, 2, 40, 1)),
+        (16, 0, pilot_register(6, 0), (256, 2048), (1, 30000), weight_register(40, 2, 120, 0)),
+        (17, 0, pilot_register(8, 1), (512, 4096), (6, 16), weight_register(40, 1, 100, 1)),
+        (15, 0, pilot_register(10, 0), (2048, 8192), (6, 16), weight_register(30, 0, 60, 0)),
+        (16, 0, pilot_register(4, 0), (256, 1024), (1, 30000), weight_register(20, 2, 40, 1)),
+        (0, 16, pilot_register(6, 0), (256, 2048), None, weight_register(40, 2, 120, 0)),
     ]
     case.symbol(1, 3)
     case.gap([("R", ADDR_SEGCOUNT0 + 4 * segment) for segment in (2, 5, 8, 12)]
-             + [("W", ADDR_NBI, nbi_register(directed[0][0], 0, 1)), ("W", ADDR_PILOT, directed[0][1]),
-                ("W", ADDR_WEIGHT, directed[0][4])])
+             + [("W", ADDR_NBI, nbi_register(directed[0][0], directed[0][1], 1)), ("W", ADDR_PILOT, directed[0][2]),
+                ("W", ADDR_WEIGHT, directed[0][5])])
     previous = []
-    for number, (local, pilot, errors, bases, weight) in enumerate(directed):
-        stretches = []
-        for branch in range(4):
-            for part in range(5):
-                base = round(bases[0] * (bases[1] / bases[0]) ** rng.random())
-                stretches.append((branch, 30 + 270 * part + 45 * branch, detector_levels(rng, 56, local, base)))
+    previous_lines = None
+    for number, (local, segment_factor, pilot, errors, bases, weight) in enumerate(directed):
+        if bases is None:
+            stretches = segment_margins(rng, previous_lines, 1, segment_factor)
+        else:
+            stretches = []
+            for branch in range(4):
+                for part in range(5):
+                    base = round(bases[0] * (bases[1] / bases[0]) ** rng.random())
+                    stretches.append((branch, 30 + 270 * part + 45 * branch, detector_levels(rng, 56, local, base)))
         lines = shape_symbol(case.symbol_lines(1, number % 4), rng, stretches, errors)
+        previous_lines = lines
         start = case.now
         case.cycles += lines
         for offset, access in zip((70, 110, 150, 190), previous):
@@ -504,9 +527,10 @@ def case_nbi():
         for segment in range(12):
             case.read(start + model.segment_last(segment, 1) + 130, ADDR_SEGCOUNT0 + 4 * segment)
         if number + 1 < len(directed):
-            case.write(start + 280, ADDR_NBI, nbi_register(directed[number + 1][0], 0, 1))
-            case.write(start + 400, ADDR_PILOT, directed[number + 1][1])
-            case.write(start + 520, ADDR_WEIGHT, directed[number + 1][4])
+            following = directed[number + 1]
+            case.write(start + 280, ADDR_NBI, nbi_register(following[0], following[1], 1))
+            case.write(start + 400, ADDR_PILOT, following[2])
+            case.write(start + 520, ADDR_WEIGHT, following[5])
     case.gap(previous + [("R", ADDR_NBI), ("R", ADDR_PILOT), ("R", ADDR_WEIGHT)], lead=90)
     return case
 

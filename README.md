@@ -25,17 +25,16 @@ Figures come from commit `COMMIT` unless the run says otherwise. Runs are in run
 | clock-pin slew | 150 ps at typical | one core_clk pin over 150 ps | r03 |
 | static IR drop | 3% per rail | not yet | |
 | scan | 8 chains, equal within 2% | 1,421 or 1,420 flops each | r02, check_floorplan |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (open), 15 of 20 | CI function run |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | CI function run |
 | coverage | 90% of lines and branches | passes | CI function run |
 | gate-level simulation | every run from three random starts and all ones | synthesized netlist passes all seven runs; final netlist not yet | gatesim on build/csi_top/synth.v |
 
 ## Status
 
-Closed: the specification and its review, the bit-exact model, the RTL at full size, the self-checking testbench (seven runs, all passing against the model and on the synthesized netlist), coverage, the constraints for both modes, and the flow through placement on the planned floorplan with setup met, and after the clock tree setup and hold met.
+Closed: the specification and its review, the bit-exact model, the RTL at full size, the self-checking testbench (seven runs, all passing against the model and on the synthesized netlist), coverage and both mutant bars, the constraints for both modes, and the flow through placement on the planned floorplan with setup met, and after the clock tree setup and hold met.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- Mutants: 25 of 30 caught in the general draw, one short of the bar. The five survivors change no output (signoff/pending gives the reasons), and the prover leaves them undecided.
 - Size: the design is 2.2 times the planned 32,000 cells. The window was set to its smallest accepted size, and the true size is reported.
 - The core clock tree misses its insertion and skew targets (r03).
 - Routing, GDS, IR drop, DRC, LVS and the whole sign-off run.
