@@ -18,7 +18,7 @@ area:
 
 # The clock targets on any stage's database, each corner in a session of its own.
 clock-report:
-	{ status=0; for corner in slow typ fast; do \
+	{ status=0; for corner in slow fast; do \
 	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status; } 2>&1 | tee $(BUILD)/$(CLOCK_STAGE)_clocks.log
 

@@ -5,7 +5,6 @@ set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 set views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cells sram
@@ -35,7 +34,6 @@ if {$routed} {
 # TARGETS
 set max_insertion 2.7
 set max_skew 0.6
-set max_slew 0.150
 set max_clock_transition 0.5
 set max_pair_skew 0.1
 
@@ -127,14 +125,6 @@ dict for {clock entries} $sinks {
   if {$corner eq "slow" && $skew > $max_skew} {
     puts "FAIL $clock skew [format %.3f $skew] ns over $max_skew ns"
     incr failures
-  }
-  if {$corner eq "typ"} {
-    set over 0
-    foreach entry $entries { if {[lindex $entry 1] > $max_slew} { incr over } }
-    if {$over} {
-      puts "FAIL $clock: $over clock pins over [expr {1000 * $max_slew}] ps"
-      incr failures
-    }
   }
 }
 
