@@ -88,3 +88,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - -
      - runs/r07_route_repair.rst
+   * - r09
+     - first full pass to GDS, whole sign-off run
+     - GDS, sign-off
+     - -1.292
+     - -50.5
+     - -0.308 (func), -1.917 (shift, slow)
+     - 0
+     - 0 router markers; sign-off DRC in the record
+     - 1.497 mm2 cells, 63.8% routed; runs/r09_first_signoff.rst
