@@ -4,7 +4,7 @@ csi_top is the pilot interference estimator and CSI weighting unit of a four-bra
 
 ![csi_top routed (r09): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r09_final.png)
 
-The design is not signed off. It has been taken through every stage to GDS from committed files, and the whole sign-off run has been made on it (run r09). The RTL is frozen (doc/plan.rst, RTL freeze). Timing, transition, antenna and clock-tree misses remain and are listed in signoff/pending.
+The design is not signed off. It has been taken through every stage to GDS from committed files, and the whole sign-off run has been made on it (run r09). The RTL is frozen at commit 56a2256 (doc/plan.rst, RTL freeze), and with it the outline: a core of 2,304.00 x 1,440.18 um (3.318 mm2) inside a die of 2,324.16 x 1,462.86 um (3.400 mm2), from 53% utilization and 1.6:1 on the frozen synthesis. Timing, transition, antenna and clock-tree misses remain and are listed in signoff/pending.
 
 ## Targets
 
@@ -24,18 +24,18 @@ Figures come from run r09 (flow of commit f46a6a7, RTL of 56a2256, bench of 71d9
 | hold buffers | under 8% of cell area | 2.23% | r09, make area |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.795 ns and 1.115 ns (open) | r09, make clock-report |
 | back-to-back pairs | at most 0.1 ns of skew at fast | 212 of 4,660 pairs over, worst 0.364 ns (open) | r09, make clock-report |
-| static IR drop | 3% per rail | passes | r09 sign-off, ir |
-| DRC, LVS, antennas | clean | LVS passes; 2 nets over the antenna ratio (open); DRC see runs/r09_first_signoff.rst | r09 sign-off |
+| static IR drop | 3% per rail | 0.16% (1.9 mV) at 115.6 mW on the workload | r09 sign-off, ir and power |
+| DRC, LVS, antennas | clean | DRC 0 violations (density not checked, SRAMs as black boxes), LVS passes; 2 nets over the antenna ratio (open) | r09 sign-off |
 | scan | 8 chains, equal within 2%, every chain shifts | 8 chains of 1,420 flops, all shift on the routed netlist | r09, make scan-sim |
 | reset | no control output unknown after reset | none unknown | make x-check |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20; the seven survivors are answered in doc/verification.rst | r09 sign-off, mutants |
-| coverage | 90% of lines and branches | passes | r09 sign-off, coverage |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | r09 sign-off, coverage |
 | gate-level simulation | every run from three random starts and all ones | passes on the synthesized and the final netlist | r09 sign-off, gatesim |
 | ECO size | at most 4% of instances | 654 hold endpoint pins within 20 ps and 195 nets over 0.75 ns, against 3,441 | r09, make eco-estimate |
 
 ## Status
 
-Closed: the specification and its review, the bit-exact model, the frozen RTL at full size, the self-checking testbench (seven runs, all passing against the model and on both netlists), coverage and both mutant bars, the constraints for both modes, and the flow from synthesis to GDS with global routing free of overflow and a detailed route free of violations. LVS, IR drop, equivalence, the RTL match, crossings, structure, power and the constraint checks pass.
+Closed: the specification and its review, the bit-exact model, the frozen RTL at full size, the self-checking testbench (seven runs, all passing against the model and on both netlists), coverage and both mutant bars, the constraints for both modes, and the flow from synthesis to GDS with global routing free of overflow and a detailed route free of violations. DRC, LVS, IR drop, equivalence, the RTL match, crossings, structure, power and the constraint checks pass.
 
 Open, each listed in signoff/pending:
 
