@@ -26,7 +26,7 @@ Global routing had no overflow, and the detailed route ended with no violations 
 Sign-off
 --------
 
-``signoff run`` (signoff 1.6d, every check, both modes) passed lock, design, bench, coverage, mutants (26 of 30, 17 of 20), gatesim (both netlists, three random starts and all ones), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, parasitics, corners, power (115.6 mW on the workload), ir (0.16%), drc (0 violations in 3,689 s; density not checked, the SRAMs taken as the kit's black boxes), lvs, sdc, constrained, exceptions and goals. The verdict was ``SIGNOFF FAIL``, because the rows below were written after the run; a rerun of the four failing checks with them reads as in the README. It missed four checks, each now a row in signoff/pending::
+``signoff run`` (signoff 1.6d, every check, both modes) passed lock, design, bench, coverage, mutants (26 of 30, 17 of 20), gatesim (both netlists, three random starts and all ones), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, parasitics, corners, power (115.6 mW on the workload), ir (0.16%), drc (0 violations in 3,689 s; density not checked, the SRAMs taken as the kit's black boxes), lvs, sdc, constrained, exceptions and goals. It missed four checks, each now a row in signoff/pending. The verdict was ``SIGNOFF FAIL`` because the rows were written after the run; ``--only antenna,slack,clocks,electrical`` on the same layout with the rows in place reads ``open: antenna, slack, clocks, electrical``. The misses::
 
     FAIL  antenna      nets: 2 nets break an antenna rule (ratio 311.80 and 310.42, at most 200.00)
     FAIL  electrical   slew/func/slow_1p08V_125C: 141 pins over; worst _078451_/A2 1.432 ns (at most 1)
