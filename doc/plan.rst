@@ -342,7 +342,7 @@ We define utilization as standard-cell area after scan over core area less macro
 - Halos are 5 um on the backs and sides of the macros and 10 um on the pin edges.
 - Pins are on Metal2 north and south and Metal3 west and east, only where no macro lies behind them: branch inputs west in branch order (b0 north), CSI east, AHB north over the east strip, the clock at the foot of the spine, and reset, scan and BIST south over the east strip.
 - Signals use Metal1 to Metal5. The grid is Metal1 followpins, Metal5 straps across the SRAMs' Metal4 supply pins (2 um at a 20 um pitch), and TopMetal1 straps over the whole core (2.2 um at a 75.6 um pitch), which are the block's supply pins. TopMetal2 is left to the chip.
-- The clock enters at the south end of the spine. Insertion must stay at or under 2.7 ns and skew at or under 0.6 ns over every register and SRAM clock pin at the slow corner, clock pins within 150 ps of slew at the typical corner, and back-to-back register pairs within 0.1 ns at the fast corner. The tree builder takes the registers and the clock gates, the top three levels of each tree below the root buffer get double width and spacing, and a gate whose registers lie on both sides of the inner wall is cloned. The SRAM clock pins are left out of the builder's tree: each gets its own buffer beside the pin, after a delay cell, fed from the nearest leaf of the ungated register tree, so that the macros are clocked a little after the sequencer that drives their enables and addresses. The fabric root is padded with delay cells until its mean register arrival meets the core tree's at the slow corner, because both clocks come from one tester clock in shift and the paths between the domains are timed there. Port budgets count from the mean arrival, and the crossings in func are bounded without clock latency, so the padding moves neither.
+- The clock enters at the south end of the spine. Insertion must stay at or under 2.7 ns and skew at or under 0.6 ns over every register and SRAM clock pin at the slow corner, clock pins within 150 ps of slew at the typical corner, and back-to-back register pairs within 0.1 ns at the fast corner. The tree builder takes the registers and the clock gates, the top three levels of each tree below the root buffer get double width and spacing, and a gate whose registers lie on both sides of the inner wall is cloned. The SRAM clock pins are left out of the builder's tree: each gets its own buffer beside the pin, fed from the nearest leaf of the ungated register tree, so that the macros are clocked with the registers around them rather than late on the gates' tree (runs/r07_route_repair.rst).
 
 Budgets at the slow corner
 --------------------------

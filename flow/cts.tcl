@@ -111,10 +111,6 @@ detailed_placement
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the nearest leaf
 # net of the ungated register tree that no other SRAM uses. Hung on the leaf directly,
 # the pins saw up to 0.29 ns of slew at the slow corner through stubs of up to 700 um.
-# A delay cell ahead of the buffer clocks the macros a little after the registers around
-# them: their enables and addresses come from the sequencer across the core and missed
-# setup by up to 1.1 ns in r08, while their data inputs come from registers beside them
-# and take hold buffers where they need them (runs/r09_first_signoff.rst).
 set leaves {}
 foreach net [$block getNets] {
   if {![string match *core_clk_regs [$net getName]]} continue
@@ -144,62 +140,20 @@ foreach sram $srams {
   set leaf_net [lindex $best 1]
   lappend used [$leaf_net getName]
   set name [$sram getName]_clock
-  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd2_1] ${name}_delay]
   set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-  set between [odb::dbNet_create $block ${name}_delayed]
   set net [odb::dbNet_create $block ${name}_net]
-  $between setSigType CLOCK
   $net setSigType CLOCK
-  [$delay findITerm A] connect $leaf_net
-  [$delay findITerm X] connect $between
-  [$driver findITerm A] connect $between
+  [$driver findITerm A] connect $leaf_net
   [$driver findITerm X] connect $net
   $pin connect $net
-  foreach inst [list $delay $driver] {
-    $inst setLocation $px $py
-    $inst setPlacementStatus PLACED
-  }
+  $driver setLocation $px $py
+  $driver setPlacementStatus PLACED
   puts [format "cts: %s/A_CLK buffered from %s, %.0f um away" [$sram getName] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
 }
 detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# FABRIC CLOCK PADDING
-# In shift both clocks come from one tester clock, so the paths between the domains are
-# timed there, and the fabric tree, about 2 ns shorter than the core tree, failed hold on
-# them by up to 1.8 ns in r08. Delay cells at the fabric root bring its mean register
-# arrival up to the core's at the slow corner. Port budgets count from the mean arrival,
-# and the crossings in func are bounded without clock latency, so neither moves.
-proc mean_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-set padding 0
-while {$padding < 12} {
-  set core_mean [mean_arrival [get_clocks core_clk]]
-  set fabric_mean [mean_arrival [get_clocks fab_clk]]
-  if {$fabric_mean >= $core_mean - 0.25} break
-  insert_buffer -net fab_clk -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name fab_clk_padding$padding
-  incr padding
-  estimate_parasitics -placement
-}
-set location [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
-foreach inst [$block getInsts] {
-  if {[string match fab_clk_padding* [$inst getName]]} {
-    $inst setLocation [$location xMin] [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "cts: %d delay cells at the fabric root, mean arrival %.3f ns against %.3f ns for the core" \
-  $padding [mean_arrival [get_clocks fab_clk]] [mean_arrival [get_clocks core_clk]]]
 
 # GATED BRANCHES
 # sg13g2_slgcp_1 meets the 150 ps clock-pin slew at the typical corner only up to about

@@ -1,6 +1,6 @@
 source flow/tech.tcl
 
-read_db $build/eco.odb
+read_db $build/route.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -22,7 +22,7 @@ source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+read_spef $build/final.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -33,3 +33,14 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# ECO SIZING
+# The ECO revision raises hold uncertainty by 20 ps and lowers the data transition limit
+# to 0.75 ns, so the endpoints and pins that would then fail are counted here.
+set near 0
+foreach pin [concat [all_registers -data_pins] [get_pins -hierarchical */A_*]] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack < 0.02} { incr near }
+}
+set_max_transition 0.75 [current_design]
+puts "finish: $near hold endpoints within 20 ps of their target, [sta::max_slew_violation_count] pins above 0.75 ns"

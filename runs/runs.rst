@@ -97,3 +97,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - 0 router markers; sign-off DRC in the record
      - 1.497 mm2 cells, 63.8% routed; runs/r09_first_signoff.rst
+   * - r10
+     - padded fabric root, delayed SRAM clocks, post-route ECO (trial, not taken)
+     - GDS, partial sign-off
+     - -1.527
+     - -173.1
+     - met (func), -0.046 (shift)
+     - 0
+     - 0 router markers, antennas met
+     - 3.36% hold buffers; runs/r10_eco_trial.rst

@@ -40,7 +40,7 @@ Closed: the specification and its review, the bit-exact model, the frozen RTL at
 Open, each listed in signoff/pending:
 
 - Setup at the slow corner misses by 1.29 ns on paths from the sequencer to the enables and addresses of all eight SRAMs, which cross the core in one cycle.
-- Hold misses in func (skew between gated subtrees) and in shift (the fabric tree is about 2 ns shorter than the core tree). The clock tree stage now pads the fabric root, and a post-route ECO stage (flow/eco.tcl) repairs on extracted wires; neither is in r09.
+- Hold misses in func (skew between gated subtrees) and in shift (the fabric tree is about 2 ns shorter than the core tree). Run r10 tried a padded fabric root, delayed SRAM clocks and a post-route ECO stage: antennas, func hold and most shift hold closed, but setup got worse and the fabric insertion passed 2.7 ns, so the flow stays as in r09 (runs/r10_eco_trial.rst).
 - 141 data pins over the 1.0 ns transition, four SRAM outputs over their 64 fF, and two nets over the antenna ratio.
 - The core clock tree misses its insertion (2.795 ns) and skew (1.115 ns) targets and the back-to-back pair skew.
 - Size: the design is 2.2 times the planned 32,000 cells. The window is at its smallest accepted size, and the true size is reported.
@@ -53,7 +53,7 @@ Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow into build/csi_top/, each stage rerun only when its inputs' content changes; `make final` ends with final.odb, final.def, final.spef and final.gds |
+| `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow into build/csi_top/, each stage rerun only when its inputs' content changes; `make final` ends with final.odb, final.def, final.spef and final.gds |
 | `make signoff` | the whole `signoff run` on build/csi_top (every check, both modes), then `make own-checks` |
 | `make own-checks` | the targets the command does not measure, on final.odb: scan shift through every chain (`scan-sim`), the four-state reset check (`x-check`), clock insertion, skew, transition and back-to-back pairs (`clock-report`), hold-buffer area and utilization (`area`), the ECO size (`eco-estimate`), and each check's self-test on a spoiled input (`checks-selftest`) |
 | `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database |
