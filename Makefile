@@ -120,22 +120,32 @@ include mk/eco.mk
 include mk/views.mk
 
 # WHOLE SIGN-OFF
-# Both revisions from the same build: every check of the command in both modes on the
-# base's final database, then the project's own checks on it and its hand-off views;
-# then the ECO revision from the base's final database, the command on it with its own
-# limits, its own checks (with the changed-instance count) and its views. Misses are
-# listed in signoff/pending.
-.PHONY: signoff own-checks
+# Both revisions from the same build, in two chains side by side once the base's final
+# database is written. The base's: every check of the command in both modes on its final
+# database, then the project's own checks on it and its hand-off views. The ECO
+# revision's: the ECO from the base's final database, the command on it with its own
+# limits, its own checks (with the changed-instance count) and its views. The base's
+# command runs on SIGNOFF_JOBS cores while the ECO takes THREADS. Misses are listed in
+# signoff/pending.
+.PHONY: signoff signoff-base signoff-revision own-checks
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 6
 
 signoff: $(BUILD)/final.gds
+	$(MAKE) -j2 signoff-base signoff-revision 2>&1 | tee build/signoff.log
+
+signoff-base:
 	{ status=0; \
-	  $(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) views || status=1; \
-	  $(MAKE) signoff-eco || status=1; \
-	  $(MAKE) views-eco || status=1; \
-	  exit $$status; } 2>&1 | tee build/signoff.log
+	  $(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -j1 own-checks || status=1; \
+	  $(MAKE) -j1 views || status=1; \
+	  exit $$status; }
+
+signoff-revision:
+	{ status=0; \
+	  $(MAKE) -j1 signoff-eco || status=1; \
+	  $(MAKE) -j1 views-eco || status=1; \
+	  exit $$status; }
 
 own-checks:
 	{ status=0; \
