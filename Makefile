@@ -151,7 +151,7 @@ own-checks:
 	{ status=0; \
 	  $(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) x-check || status=1; \
-	  $(MAKE) clock-report CLOCK_STAGE=final || status=1; \
+	  $(MAKE) clock-report CLOCK_STAGE=final CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	  $(MAKE) area AREA_STAGE=final || status=1; \
 	  $(MAKE) eco-estimate ECO_STAGE=final || status=1; \
 	  $(MAKE) checks-selftest || status=1; \

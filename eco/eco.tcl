@@ -59,7 +59,12 @@ proc report_modes {label} {
   use_mode func
 }
 
-# Worst hold slack over both corners in the mode now read, in ns.
+# Worst setup and hold slack over both corners in the mode now read, in ns.
+proc worst_setup {} {
+  set scenes [list [sta::find_scene slow] [sta::find_scene fast]]
+  expr {1e9 * [tcl::mathfunc::min {*}[lmap scene $scenes { sta::worst_slack_scene $scene max }]]}
+}
+
 proc worst_hold {} {
   set scenes [list [sta::find_scene slow] [sta::find_scene fast]]
   expr {1e9 * [tcl::mathfunc::min {*}[lmap scene $scenes { sta::worst_slack_scene $scene min }]]}
@@ -127,7 +132,9 @@ proc changed_cells {before} {
 # Antenna diodes count as loads in the timer's fanout, though not in the sign-off's, and
 # repair_design splits such nets with weak buffers that then drive the whole wire. Nets
 # that exceed the fanout limit only by their diodes are held out of it, unless their
-# transition is within 20% of the 0.75 ns limit or over it.
+# transition is within 20% of the 0.75 ns limit or over it. Held out up to the limit
+# itself, in a trial on r16, such nets came out of their first round's routing with 29
+# pins over 0.75 ns.
 proc diode_fanout_nets {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -218,6 +225,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Hold endpoints short of this round's margin, on the extracted wires.
   set margin [expr {$round < $rounds ? 0.01 : 0.02}]
   set short [short_endpoints $margin]
+  set setup_start [worst_setup]
   puts "eco: round $round, [llength $short] hold endpoints below $margin ns on the extracted wires"
 
   # Design rules, toward 0.75 ns with 20% of margin, in both modes at once.
@@ -227,6 +235,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   if {[llength $held]} { unset_dont_touch $held }
+
+  # Setup, where the repairs broke it or the extracted wires at the round's start miss
+  # it, on the estimates of the changed nets. In the second run on r16 a fanout buffer
+  # of the transition repair (fanout28437, on a net at 0.74 ns to the history enables of
+  # branch 0) broke setup by 0.291 ns, and a repair only at the start of the next round
+  # came too late for the last.
+  if {$setup_start < 0 || [worst_setup] < 0} { repair_timing -setup -setup_margin 0.02 -repair_tns 100 }
+  puts [format "eco: round %d, setup slack %.3f ns on the estimates after the repairs" $round [worst_setup]]
 
   # Hold in func, then in shift, where the crossings between the two trees are timed.
   # 10 ps over the uncertainty, and 20 ps in the last round, because routing a round's
@@ -314,7 +330,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   use_mode shift
   set hold [expr {min($hold, [worst_hold])}]
   use_mode func
-  if {$hold >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] && ![check_antennas]} break
+  if {$hold >= 0 && [worst_setup] >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] && ![check_antennas]} break
 }
 if {[macro_places] ne $macros_before} { error "eco: a macro moved" }
 

@@ -54,7 +54,7 @@ signoff-eco: $(ECO_BUILD)/final.gds
 eco-checks:
 	{ status=0; \
 	  python3 scripts/scan_shift.py --odb $(ECO_BUILD)/final.odb --out $(ECO_BUILD)/scan-sim || status=1; \
-	  $(MAKE) clock-report BUILD=$(ECO_BUILD) CLOCK_STAGE=final || status=1; \
+	  $(MAKE) clock-report BUILD=$(ECO_BUILD) CLOCK_STAGE=final CLOCK_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
 	  $(MAKE) area BUILD=$(ECO_BUILD) AREA_STAGE=final || status=1; \
 	  $(MAKE) eco-count || status=1; \
 	  $(MAKE) eco-count-selftest || status=1; \

@@ -300,6 +300,7 @@ if {$corner eq "fast"} {
   set over 0
   set over_spoiled 0
   set crossing 0
+  set over_pairs {}
   foreach pair $pairs {
     lassign $pair launch capture
     set launch_clocks [get_property [get_pins [$launch getName]/CLK] clocks]
@@ -317,6 +318,8 @@ if {$corner eq "fast"} {
     }
     if {$skew > $max_pair_skew} {
       incr over
+      lappend over_pairs [list $skew [label [$launch getName]] [label [$capture getName]] \
+        [get_property [get_pins [$launch getName]/CLK] arrival_max_rise] [get_property [get_pins [$capture getName]/CLK] arrival_max_rise]]
       if {[string match *spoiled* "[label [$launch getName]] [label [$capture getName]]"]} { incr over_spoiled }
     }
   }
@@ -325,6 +328,11 @@ if {$corner eq "fast"} {
   if {$over} {
     set note [expr {$over_spoiled ? ", $over_spoiled of them on the spoiled register" : ""}]
     puts "FAIL $over back-to-back register pairs over $max_pair_skew ns of skew, worst $worst_pair$note"
+    # The pairs over the limit, worst first (up to 50), with the clock arrival of each.
+    foreach item [lrange [lsort -real -decreasing -index 0 $over_pairs] 0 49] {
+      lassign $item skew from to from_arrival to_arrival
+      puts [format "clocks:   pair over, %.3f ns: %s (%.3f ns) to %s (%.3f ns)" $skew $from $from_arrival $to $to_arrival]
+    }
     incr failures
   }
 }
