@@ -174,7 +174,7 @@ tb/csi_tb.sv has seven runs: one for each case (``+test=workload``, ``modes``, `
 Surviving mutants
 -----------------
 
-The mutant draw of the sign-off command leaves these survivors. We checked each against the RTL and the specification, and no port can see any of them, so they have no test. The bars allow for them.
+The mutant draw of the sign-off command leaves these survivors (the same six in r16 and r17). Each was compared with the RTL and the specification by reasoning, set out below, and no port can see any of them, so no test can kill them. The bars allow for them.
 
 .. list-table::
    :header-rows: 1

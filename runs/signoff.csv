@@ -2,20 +2,20 @@ name,figure,value
 csi_top,bench_latency_cycles,27
 csi_top,bench_symbol_cycles,5617
 csi_top,bench_window_taps,5
-csi_top,cell_area_um2,1.43864e+06
+csi_top,cell_area_um2,1.43937e+06
 csi_top,core_area_um2,3.31817e+06
 csi_top,die_area_um2,3.39992e+06
-csi_top,excepted_endpoints,402
+csi_top,excepted_endpoints,404
 csi_top,exceptions,10
-csi_top,hold_slack_ns,0.004353
+csi_top,hold_slack_ns,0.004948
 csi_top,latency_allowance,30
 csi_top,max_delays_ns,8.695
 csi_top,period_ns,8.695
-csi_top,power_mw,94.5824
-csi_top,setup_slack_ns,0.078306
-csi_top,synth_cells,71278
-csi_top,timed_endpoints,53509
-csi_top,wire_length_um,3.89234e+06
+csi_top,power_mw,94.1968
+csi_top,setup_slack_ns,0.134521
+csi_top,synth_cells,71469
+csi_top,timed_endpoints,53413
+csi_top,wire_length_um,3.88519e+06
 csi_top_eco,bench_latency_cycles,27
 csi_top_eco,bench_symbol_cycles,5617
 csi_top_eco,bench_window_taps,5
