@@ -3,7 +3,7 @@ csi_top integration notes
 
 csi_top is a hard block with one instance on the demodulator. Each of the four equalizers sends it one carrier per cycle on ``core_clk`` (115 MHz), and it returns a CSI word for every data carrier to the combiner a fixed number of cycles later. Its registers sit behind an AHB-Lite slave on ``fab_clk`` (50 MHz). It contains eight SRAM macros, full scan in eight chains and a March C- engine, on a die of 2,324.16 x 1,462.86 um. What is seen at each port and register is specified in doc/interface.rst, and the floorplan and clocking in doc/plan.rst. These notes give what the chip must provide and what it can rely on.
 
-Figures come from run r16 (runs/r16_antenna_buffer.rst) and its hand-off views, unless a row names another source. r16 is not signed off: the sign-off command passes every check on it but the comparison of the final netlist with the RTL, which cannot pair the sequencer's recoded state (runs/r15_hold_at_pins.rst), and one back-to-back register pair misses its skew target by 2 ps. A later run with the state kept binary will change the netlist and may move the figures tagged (r16) by a few tens of picoseconds. The pin map, outline, supply straps and layer use follow from the floorplan and grid scripts and are frozen for the ECO revision.
+Figures come from run r17 (runs/r17_state_encoding.rst) and its hand-off views, unless a row names another source; the release 1.0 run rebuilt the same databases from a clean checkout (README). r17 is signed off by the sign-off command (SIGNOFF PASS); of the project's own checks, 32 back-to-back register pairs miss the 0.1 ns skew target at fast, the worst by 33 ps (README, open items). The pin map, outline, supply straps and layer use follow from the floorplan and grid scripts and are frozen for the ECO revision.
 
 Neighbours
 ----------
@@ -25,7 +25,7 @@ Hand-off views
      - file
      - made by
      - checked against
-     - r16
+     - r17
    * - GDS
      - csi_top.gds
      - copy of final.gds
@@ -35,12 +35,12 @@ Hand-off views
      - csi_top.v
      - write_verilog, fill cells left out
      - final.odb, every port, instance, master and pin connection
-     - passes, 86,119 instances and 86,714 connected nets
+     - passes, 86,513 instances and 87,097 connected nets
    * - netlist with supplies
      - csi_top_pg.v
      - write_verilog with supply pins, every instance
      - final.odb, as above with the supply pins
-     - passes, 182,953 instances with fill
+     - passes, 183,828 instances with fill
    * - abstract
      - csi_top.lef
      - write_abstract_lef, every used layer obstructed
@@ -151,7 +151,7 @@ The block routes signals on Metal1 to Metal5 and has its supply straps on TopMet
 
 VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, over the full height of the die. Each net has a strap every 75.6 um, and the two nets alternate 37.8 um apart. The first VSS strap has its left edge at x = 22.58 um and the first VDD strap at x = 60.38 um, which gives 31 VSS and 30 VDD straps. These straps are the block's supply pins. The chip joins them with horizontal TopMetal2 straps and TopVia2 at the crossings. The SRAMs' VDD!, VDDARRAY! and VSS! pins are on VDD and VSS inside the block.
 
-The specification allows a static IR drop of 3% per rail, and the drops of the chip and the block add. We give the block 1% (12 mV at 1.2 V) and the chip 2% (24 mV) up to the block's TopMetal1 straps. The block's own drop is 0.11% (1.31 mV) on VSS and 0.10% (1.19 mV) on VDD at 94.6 mW on the bench's workload at the typical corner (r16, an estimate). It rests on the SRAMs' abstracts, whose inner grids are not modelled, and on every strap being held at the supply along its length. The chip's analysis must therefore include the TopMetal1 straps between its TopVia2 crossings. The block draws about 79 mA at 1.2 V on that workload (r16).
+The specification allows a static IR drop of 3% per rail, and the drops of the chip and the block add. The block is given 1% (12 mV at 1.2 V) and the chip 2% (24 mV) up to the block's TopMetal1 straps. The block's own drop is 0.12% (1.48 mV) on VDD and 0.10% (1.23 mV) on VSS at 94.2 mW on the bench's workload at the typical corner (r17, an estimate). It rests on the SRAMs' abstracts, whose inner grids are not modelled, and on every strap being held at the supply along its length. The chip's analysis must therefore include the TopMetal1 straps between its TopVia2 crossings. The block draws about 78 mA at 1.2 V on that workload (r17).
 
 Clocks
 ------
@@ -176,7 +176,7 @@ Clocks
      - 40 ns
      - 0.26 ns and 0.04 ns (0.06 ns in the ECO revision)
 
-The chip's clock tree balances against the insertion delay from each clock pin to the block's registers. The table gives three views of it for r16, each with the sign-off command's parasitics. The timing models' clock-tree arcs are for the rising edge with no derate (``min_clock_tree_path`` to ``max_clock_tree_path``). The register arrivals are the latest arrivals at every register clock pin with the constraints' 5% late derate (make clock-report). The mean register arrival is the sign-off command's figure, and it is the reference of the port budgets. The specification sets insertion at most 2.7 ns and skew at most 0.6 ns at the slow corner, and both clocks meet them.
+The chip's clock tree balances against the insertion delay from each clock pin to the block's registers. The table gives three views of it for r17, each with the sign-off command's parasitics. The timing models' clock-tree arcs are for the rising edge with no derate (``min_clock_tree_path`` to ``max_clock_tree_path``). The register arrivals are the latest arrivals at every register clock pin with the constraints' 5% late derate (make clock-report). The mean register arrival is the sign-off command's figure, and it is the reference of the port budgets. The specification sets insertion at most 2.7 ns and skew at most 0.6 ns at the slow corner, and both clocks meet them.
 
 .. list-table::
    :header-rows: 1
@@ -189,31 +189,31 @@ The chip's clock tree balances against the insertion delay from each clock pin t
      - mean register arrival (ns)
    * - ``core_clk``
      - slow
-     - 1.57 to 1.98
-     - 1.739 to 2.172, skew 0.433
-     - 1.864
+     - 1.52 to 1.92
+     - 1.688 to 2.113, skew 0.425
+     - 1.790
    * - ``core_clk``
      - typ
      - no model
-     - 1.123 to 1.358, skew 0.235
-     - 1.183
+     - 1.073 to 1.319, skew 0.246
+     - 1.136
    * - ``core_clk``
      - fast
-     - 0.69 to 0.84
-     - 0.757 to 0.913, skew 0.156
-     - 0.797
+     - 0.65 to 0.82
+     - 0.722 to 0.893, skew 0.171
+     - 0.766
    * - ``fab_clk``
      - slow
-     - 1.83 to 1.87
-     - 2.016 to 2.054, skew 0.039
-     - 1.945
+     - 1.73 to 1.80
+     - 1.911 to 1.979, skew 0.068
+     - 1.866
    * - ``fab_clk``
      - fast
-     - 0.77 to 0.78
-     - 0.840 to 0.858, skew 0.018
-     - 0.811
+     - 0.73 to 0.76
+     - 0.796 to 0.829, skew 0.032
+     - 0.779
 
-All figures in this table are from r16. The fabric tree is balanced to the core tree's mean arrival (doc/plan.rst, Clock tree), so that shift, where one tester clock drives both pins, meets hold between the domains. The ECO revision keeps the tree, so its figures differ only by the wires that its rounds routed again.
+All figures in this table are from r17. The fabric tree is balanced to the core tree's mean arrival (doc/plan.rst, Clock tree), so that shift, where one tester clock drives both pins, meets hold between the domains. The ECO revision keeps the tree, so its figures differ only by the wires that its rounds routed again.
 
 Port budgets
 ------------
@@ -277,79 +277,79 @@ The budgets are the specification's for the functional ports and the project's f
 
 ``test_mode`` and ``scan_en`` are static in each mode, at 0 in func and 1 in shift. In func only ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` pass logic before their first register, and every output comes straight from a register.
 
-The timing models give what the block itself needs at its pins, counted from the clock pin, so their setup and hold figures contain the insertion delay above. A negative setup figure means that the input may arrive after the clock edge at the pin. At the slow corner (r16) every branch data input must therefore be valid from 0.51 ns until 1.34 ns after the ``core_clk`` edge at the pin. An equalizer clocked at the time of the block's clock pin would break hold, so the chip's tree must bring the equalizers' and the combiner's registers to about the block's mean register arrival, where the budgets of the table above apply.
+The timing models give what the block itself needs at its pins, counted from the clock pin, so their setup and hold figures contain the insertion delay above. A negative setup figure means that the input may arrive after the clock edge at the pin. At the slow corner (r17) every branch data input must therefore be valid from 0.38 ns until 1.36 ns after the ``core_clk`` edge at the pin. An equalizer clocked at the time of the block's clock pin would break hold, so the chip's tree must bring the equalizers' and the combiner's registers to about the block's mean register arrival, where the budgets of the table above apply.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 16 16 22 16
 
-   * - ports (r16)
+   * - ports (r17)
      - corner
      - setup (ns)
      - hold (ns)
      - clock to output at 10 fF (ns)
    * - branch data
      - slow
-     - -1.23 to -0.51
-     - 0.61 to 1.34
+     - -1.25 to -0.38
+     - 0.49 to 1.36
      -
    * - branch sideband
      - slow
-     - 2.32 to 2.69
-     - 0.31 to 1.22
+     - 2.26 to 2.73
+     - 0.28 to 1.23
      -
    * - ``ahb_*`` inputs, ``fab_rst_n``
      - slow
-     - -1.42 to -0.10
-     - 1.22 to 1.53
+     - -1.34 to 0.15
+     - 1.16 to 1.45
      -
    * - ``csi_*``
      - slow
      -
      -
-     - 2.15 to 2.82
+     - 2.08 to 2.81
    * - ``ahb_*`` outputs
      - slow
      -
      -
-     - 2.34 to 2.55
+     - 2.27 to 2.50
    * - ``bist_done``, ``bist_fail``
      - slow
      -
      -
-     - 2.82 to 2.91
+     - 2.77 to 2.98
    * - branch data
      - fast
-     - -0.56 to -0.27
-     - 0.31 to 0.60
+     - -0.56 to -0.23
+     - 0.26 to 0.60
      -
    * - branch sideband
      - fast
-     - 0.89 to 1.13
-     - 0.13 to 0.53
+     - 0.89 to 1.11
+     - 0.11 to 0.57
      -
    * - ``ahb_*`` inputs, ``fab_rst_n``
      - fast
-     - -0.60 to -0.10
-     - 0.52 to 0.64
+     - -0.57 to 0.00
+     - 0.49 to 0.61
      -
    * - ``csi_*``
      - fast
      -
      -
-     - 0.93 to 1.15
+     - 0.88 to 1.12
    * - ``ahb_*`` outputs
      - fast
      -
      -
-     - 0.98 to 1.05
+     - 0.95 to 1.03
    * - ``bist_done``, ``bist_fail``
      - fast
      -
      -
-     - 1.14 to 1.17
+     - 1.12 to 1.19
 
-The figures were read from the checked timing models of r16 by scripts/views/port_timing.py: for each group the range over its pins of the worse of the rise and fall constraint, and of clock-to-output interpolated at 10 fF.
+The figures were read from the checked timing models of r17 by scripts/views/port_timing.py: for each group the range over its pins of the worse of the rise and fall constraint, and of clock-to-output interpolated at 10 fF.
 
 Resets
 ------
@@ -368,7 +368,7 @@ Resets
      - low, asynchronously; clears the AHB slave and its synchronizers
      - synchronously to ``fab_clk``, by the fabric, within the 9 ns AHB input budget
 
-Either reset may be applied alone. A core reset leaves the slave running, and it answers every AHB transfer with ERROR until the core-down flag clears, within 3 fabric cycles after the core leaves reset. A fabric reset leaves the core and the CSI stream running. The reset order at power-up is therefore free. We recommend this sequence:
+Either reset may be applied alone. A core reset leaves the slave running, and it answers every AHB transfer with ERROR until the core-down flag clears, within 3 fabric cycles after the core leaves reset. A fabric reset leaves the core and the CSI stream running. The reset order at power-up is therefore free. The recommended sequence:
 
 1. Hold both resets low and ``bist_start`` low while both clocks start.
 2. Release ``core_rst_n`` and ``fab_rst_n`` in either order.
@@ -380,7 +380,7 @@ A ``bist_start`` held high through a core reset starts nothing; it must be seen 
 Test
 ----
 
-Scan shift runs with ``test_mode`` and ``scan_en`` at 1 and both clock pins driven from one 25 MHz tester clock, in phase. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, two of 1,441 flops and six of 1,440 (r16), so a full load takes 1,441 shift cycles. Chain 7 ends on the fabric-domain flops behind a lockup latch that is transparent while ``core_clk`` is low, so ``scan_out[7]`` is timed against ``fab_clk``. ``scan_en`` also opens every clock gate. Only shift is constrained as a test mode. Capture with ``scan_en`` at 0 is not a separate mode in the block's constraints. Since r14 the fabric tree is balanced to the core tree's mean arrival, and shift meets hold between the two trees (r16).
+Scan shift runs with ``test_mode`` and ``scan_en`` at 1 and both clock pins driven from one 25 MHz tester clock, in phase. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, seven of 1,440 flops and one of 1,439 (r17), so a full load takes 1,440 shift cycles. Chain 7 ends on the fabric-domain flops behind a lockup latch that is transparent while ``core_clk`` is low, so ``scan_out[7]`` is timed against ``fab_clk``. ``scan_en`` also opens every clock gate. Only shift is constrained as a test mode. Capture with ``scan_en`` at 0 is not a separate mode in the block's constraints. Since r14 the fabric tree is balanced to the core tree's mean arrival, and shift meets hold between the two trees (r17).
 
 The March C- test runs in func. A rising ``bist_start`` starts it through a two-stage synchronizer, and ``bist_done`` rises 5,130 ``core_clk`` cycles after ``bist_start`` is first presented high (44.6 us at 115 MHz), with ``bist_fail`` high if any read differed. Both then hold until the next run or a core reset. A run takes the SRAMs from the datapath, so the CSI words carry weights 0 from its start, and the datapath warms up again after ``bist_done``. SRAM contents are not kept.
 

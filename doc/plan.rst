@@ -341,7 +341,7 @@ With the SRAM controls registered beside the macros, the branch input paths beca
 
 Synthesis merges the identical select logic of the four wrappers into one copy, so the select still sits before the wire to the four macros. On the synthesized netlists with no wires, the worst branch input path gains 0.48 ns to the history addresses, 0.75 ns to the persistence addresses, 1.76 ns to ``error`` and 1.77 ns to ``expect_*``, and no longer reaches a cause bit or ``macro_slot``. A trial global route of the new RTL with the flow and constraints of r12 met setup at the slow corner, with a worst slack of +0.028 ns and no failing endpoint. every branch input path had at least +0.029 ns there, against -0.561 ns in r12. The RTL synthesizes to 71,286 cells and 1.087 mm2 before scan, and the outline stays as frozen.
 
-A third change touches no function. The sign-off comparison of r14's final netlist with the RTL could not pair 213 registers (runs/r14_clean_rebuild.rst). Synthesis had recoded the sequencer's state ``seq_state`` to one-hot and kept an unnamed binary copy of it for the cause decode and the SRAM look-ahead, so neither the one-hot registers nor the copy matched the RTL's state register, and every register whose next state reads the state could not be proved. ``seq_state`` now carries ``fsm_encoding = "none"``, which keeps its two binary registers under their own names. A scratch miter of the sequencer's RTL against a resynthesis of it with the generic steps of flow/synth.tcl (ABC dprove, reset held in the first step; not kept in the repository) found the two equal, and failed when one cause bit was changed on purpose. That proof covers the sequencer alone and not synth.v itself.
+A third change touches no function. The sign-off comparison of r14's final netlist with the RTL could not pair 213 registers (runs/r14_clean_rebuild.rst). Synthesis had recoded the sequencer's state ``seq_state`` to one-hot and kept an unnamed binary copy of it for the cause decode and the SRAM look-ahead, so neither the one-hot registers nor the copy matched the RTL's state register, and every register whose next state reads the state could not be proved. ``seq_state`` now carries ``fsm_encoding = "none"``, which keeps its two binary registers under their own names. A scratch miter of the sequencer's RTL against a resynthesis of it with the generic steps of flow/synth.tcl (ABC dprove, reset held in the first step; not kept in the repository) found the two equal, and failed when one cause bit was changed on purpose. That proof covers the sequencer alone and not synth.v itself. On r17, the first run with the change, the sign-off command's ``rtl`` check paired every register and passed (runs/r17_state_encoding.rst).
 
 Floorplan
 ---------

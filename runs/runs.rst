@@ -187,4 +187,30 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - -
      - 32 cells added in round 1; 9 pins over 0.75 ns
-
+   * - r16 ECO, fourth run
+     - fanout-only diode nets held out of the transition repair up to the 0.75 ns limit (trial of eco/eco.tcl, not committed)
+     - stopped in round 2
+     - +0.082 (flow)
+     - -
+     - met at 60 ps (flow)
+     - 0
+     - -
+     - 29 pins over 0.75 ns after round 1; round 2's repair found a fanout violation again
+   * - r17
+     - sequencer state kept binary (RTL of b1f840c); the whole flow, sign-off with --record and own checks (runs/r17_state_encoding.rst)
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.135
+     - 0
+     - +0.005 (func and shift)
+     - 0
+     - DRC 0, LVS, antenna and rtl pass
+     - 1.439 mm2 cells, 61.3% routed; 1.67% hold buffers; 32 pairs over 0.1 ns, worst 0.133 ns
+   * - r17 ECO
+     - the ECO revision on r17's final database, setup repaired in the round that breaks it (eco/eco.tcl of 4976b13; runs/r17_eco_revision.rst)
+     - GDS, whole sign-off run (failed only on a stale pending row)
+     - +0.183
+     - -
+     - +0.010 at 60 ps (func and shift)
+     - 0
+     - DRC 0, LVS, routing and frozen pass
+     - 296 of 86,513 instances changed (0.34%); no pin over 0.75 ns

@@ -19,17 +19,17 @@ csi_top,wire_length_um,3.88519e+06
 csi_top_eco,bench_latency_cycles,27
 csi_top_eco,bench_symbol_cycles,5617
 csi_top_eco,bench_window_taps,5
-csi_top_eco,cell_area_um2,1.44026e+06
+csi_top_eco,cell_area_um2,1.44162e+06
 csi_top_eco,core_area_um2,3.31817e+06
 csi_top_eco,die_area_um2,3.39992e+06
-csi_top_eco,excepted_endpoints,402
+csi_top_eco,excepted_endpoints,404
 csi_top_eco,exceptions,10
-csi_top_eco,hold_slack_ns,0.009742
+csi_top_eco,hold_slack_ns,0.009623
 csi_top_eco,latency_allowance,30
 csi_top_eco,max_delays_ns,8.695
 csi_top_eco,period_ns,8.695
-csi_top_eco,power_mw,94.6041
-csi_top_eco,setup_slack_ns,-0.290811
-csi_top_eco,synth_cells,71278
-csi_top_eco,timed_endpoints,53509
-csi_top_eco,wire_length_um,3.89577e+06
+csi_top_eco,power_mw,94.229
+csi_top_eco,setup_slack_ns,0.183385
+csi_top_eco,synth_cells,71469
+csi_top_eco,timed_endpoints,53413
+csi_top_eco,wire_length_um,3.88982e+06

@@ -1,7 +1,10 @@
 # Hold-buffer area and utilization of a database, by the plan's definition:
 # standard-cell area (fill, taps and antenna diodes aside) over core area less macro
-# area. Hold buffers are the buffers and delay cells that hold repair names hold*;
-# they must stay under 8% of the standard-cell area.
+# area. Hold buffers are the buffers and delay cells that hold repair names hold*
+# (repair_timing and flow/hold_fix.tcl in the base) or eco_hold* (the ECO revision's
+# delay cells, eco/eco.tcl); they must stay under 8% of the standard-cell area. Before
+# the ECO's names were counted, the report on r17's ECO revision left out its 101 delay
+# cells.
 # AREA_STAGE names the database. AREA_SELFTEST=1 adds 10,000 unplaced delay cells named
 # as hold buffers in memory before counting, and the report must then fail.
 source flow/tech.tcl
@@ -32,7 +35,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isFiller] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name] || $name eq "sg13g2_antennanp"} continue
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] && ([string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name])} {
+  if {([string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]) && ([string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name])} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
