@@ -389,4 +389,4 @@ Revisions
 
 The base revision csi_top goes to engineering samples and the ECO revision csi_top_eco is the production stepping. The ECO revision raises the hold uncertainty to 60 ps at every corner and mode and lowers the data transition limit to 0.75 ns. Every other limit is the base's.
 
-The ECO keeps the clock tree, the SRAMs, the pins and the outline, so the pin map, the abstract, the supply straps and the clock figures above hold for both revisions. It adds hold buffers and delay cells and resizes drivers on the base's routed database, within 4% of the base's instances, and its netlist stays equivalent to the base's. The ECO script lists every added, resized, moved and removed instance in build/csi_top_eco/eco_changes.txt. On r16 its second run changed 243 of 86,119 instances (0.28%, against at most 3,444): 141 added and 102 resized, and no cell of the base moved (runs/r16_eco_revision.rst). That run is not signed off: setup at slow misses by 0.291 ns on four history enables of branch 0, and the comparison with the RTL fails as in the base. Its hand-off views were written and pass their checks, but they will change with the run that closes setup. The netlists, parasitics, timing models, constraints (hold uncertainty 0.06 ns) and GDS of the two revisions therefore differ, and the chip must take each revision's own views.
+The ECO keeps the clock tree, the SRAMs, the pins and the outline, so the pin map, the abstract, the supply straps and the clock figures above hold for both revisions. It adds hold buffers and delay cells and resizes drivers on the base's routed database, within 4% of the base's instances, and its netlist stays equivalent to the base's. The ECO script lists every added, resized, moved and removed instance in build/csi_top_eco/eco_changes.txt. On r17 it changed 296 of 86,513 instances (0.34%, against at most 3,460): 224 added and 72 resized, and no cell of the base moved (runs/r17_eco_revision.rst). Its setup slack at slow is +0.183 ns and its hold slack at 60 ps of uncertainty +0.010 ns at fast; its core_clk register arrivals at slow are 1.688 to 2.108 ns (skew 0.420 ns) against the base's 1.688 to 2.113 ns, and its mean register arrivals at slow are 1.786 ns (core_clk) and 1.864 ns (fab_clk) against the base's 1.790 and 1.866 ns, at fast 0.764 and 0.779 ns against 0.766 and 0.779 ns; they differ by the wires that its rounds routed again (the sign-off command's figures). The netlists, parasitics, timing models, constraints (hold uncertainty 0.06 ns) and GDS of the two revisions therefore differ, and the chip must take each revision's own views.
