@@ -105,6 +105,22 @@ below leaves at the two ends of that spread misses. Measured at slow on the plac
 of r17 (estimates), the same pairs read 0.27 to 0.28 ns, at the top of 4,663 pairs. The
 fourth attempt, a pass that pads leaves by their pairs, is run p18.
 
+Hand-off views
+--------------
+
+``make views`` on r17 (commit f256b14) wrote every view and passed every view check::
+
+    netlist: csi_top.v, 86513 instances and 87097 connected nets, 86513 and 87097 in the database, 351 ports
+    abstract: csi_top.lef, 353 pins with 537 shapes, obstructed over the die on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 free
+    parasitics: csi_top_slow.spef at slow, C_UNIT 1.12 PF, 87065 routed nets, 0 loaded drivers unannotated (35 ports reach nothing)
+    timing model: csi_top_slow.lib at slow, 686 port slacks compared, worst difference 0.0003 ns
+    timing model: csi_top_fast.lib at fast, 686 port slacks compared, worst difference 0.0001 ns
+    constraints: csi_top_shift.sdc, 1061 constraints read back, 2 clocks
+
+``make views-selftest`` on these views (commit a2bcd2f): each of the six own view checks
+failed on its spoiled copy as it should. doc/integration.rst quotes the port timing of
+these models (scripts/views/port_timing.py).
+
 Layout
 ------
 
