@@ -214,3 +214,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - DRC 0, LVS, routing and frozen pass
      - 296 of 86,513 instances changed (0.34%); no pin over 0.75 ns
+   * - p18
+     - leaves padded by their back-to-back pairs on r17's placement, 4 threads (runs/p18_pair_pads.rst; the pass is not in the committed flow)
+     - GDS, own clock report
+     - +0.112 (flow)
+     - -
+     - +0.010 (flow)
+     - 0
+     - 0 router markers
+     - 21 pairs over 0.1 ns, worst 0.127 ns (32 and 0.133 ns in r17)
