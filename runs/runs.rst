@@ -223,3 +223,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - 0 router markers
      - 21 pairs over 0.1 ns, worst 0.127 ns (32 and 0.133 ns in r17)
+   * - release 1.0
+     - make signoff from a clean clone (commit f256b14), then again at commit 4bf97b2 with every stage up to date (runs/release_1.0.rst)
+     - GDS of both revisions, whole sign-off runs, own checks, views
+     - +0.135 / +0.183 (ECO)
+     - 0
+     - +0.005 / +0.010 at 60 ps (ECO)
+     - 0
+     - DRC 0, LVS pass, both revisions
+     - SIGNOFF PASS for csi_top and csi_top_eco; databases identical to r17 and r17 ECO; 32 pairs over 0.1 ns

@@ -4,58 +4,54 @@ csi_top is the pilot interference estimator and CSI weighting unit of a four-bra
 
 There are two revisions. csi_top, the base, goes to engineering samples. csi_top_eco, the production stepping, is a hold and transition ECO on the base's routed database: hold uncertainty 60 ps in place of 40 ps and data transition at most 0.75 ns in place of 1.0 ns, with the clock tree, SRAMs, pins and outline kept.
 
-![csi_top routed (r16): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r16_final.png)
+![csi_top routed (r17, the databases of release 1.0): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r17_final.png)
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made: it is the clean `make signoff` of both revisions, recorded with its commit, and that run has not been made.
+**Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, signoff/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
-- csi_top, run r16 (RTL of commit b12c087, flow of commit 7eacc95; runs/r16_antenna_buffer.rst). The sign-off command passes every check but one: `rtl` cannot pair 213 registers with the RTL, because synthesis recoded the sequencer's state (signoff/pending). The command's verdict is SIGNOFF OPEN (28 passed, open: rtl), with the figures recorded in runs/signoff.csv. Of the project's own checks, the back-to-back pair skew misses by 2 ps on one pair of 4,663. The RTL now keeps the sequencer's state binary (commit b1f840c); run r17 took that change through the flow to detailed routing, where it was paused to give the machine to the sign-off runs; it has no routed result.
-- csi_top_eco, second ECO run on r16's final database (eco/eco.tcl of commit b4686ed; runs/r16_eco_revision.rst): hold is met in both modes at 60 ps of uncertainty, no pin is over 0.75 ns, parasitics, routing and antennas are clean, and 243 of 86,119 instances changed (0.28% against 4%). Setup at slow misses by 0.291 ns on 4 endpoints, the history enables of branch 0, behind a fanout buffer that the ECO's transition repair added; rtl fails as in the base. A third run with a script that repairs transition to the limit itself and repairs setup (commit 0b657d4) missed setup by 0.644 ns after its first round, for a cause not yet found, and was stopped; eco/eco.tcl is again the script of the second run, so that `make eco` remakes the recorded result.
-
-The committed RTL and flow have not yet been taken to GDS as they stand: they differ from r16 by the sequencer state's encoding (commit b1f840c) and by the ECO stage starting its incremental global route before each round's edits (commit b4686ed, which r16's single round did not need). Commit 7eacc95 remakes r16, and commit b4686ed's eco/eco.tcl, which the working tree holds, remakes the ECO revision's second run from it.
+- csi_top, run r17 (RTL of commit b1f840c, flow of commit 07cfebc; runs/r17_state_encoding.rst): the sign-off command's verdict is **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), with its figures recorded in runs/signoff.csv; the release run gives SIGNOFF PASS with 30 (the record check then compared those figures). Of the project's own checks, all pass but the back-to-back pair skew: 32 of 4,663 register pairs are over 0.1 ns at fast, the worst at 0.133 ns (signoff/pending).
+- csi_top_eco, the ECO revision on r17's final database (eco/eco.tcl of commit 4976b13; runs/r17_eco_revision.rst): setup is met at slow (+0.183 ns), hold at 60 ps of uncertainty in both modes at every corner (+0.010 ns at fast), no pin is over 0.75 ns, and 296 of 86,513 instances changed (0.34% against 4%). The command's verdict on it in the release run is SIGNOFF PASS (31 checks passed, frozen included); its own sign-off run on r17's ECO had failed only on the stale pending row of the earlier setup miss. Its own checks pass but the pair skew, which is the base's tree's.
 
 The RTL is frozen since commit 56a2256, with the outline: a core of 2,304.00 x 1,440.18 um inside a die of 2,324.16 x 1,462.86 um (3.400 mm2). After the freeze it was changed three times, each for a report of a run (doc/plan.rst, RTL freeze).
 
 ## Targets
 
-Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record.
+Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release run are the same (runs/release_1.0.rst).
 
 | target | specification | csi_top | csi_top_eco | source |
 |---|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.078 ns, no failing endpoint | WNS -0.291 ns, 4 endpoints (open) | sign-off slack, r16 and second ECO run |
-| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.004 ns (shift, fast) | met in func and shift at every corner | sign-off slack, r16 and second ECO run |
-| data transition | base 1.0 ns, ECO 0.75 ns | met; 0 pins over 0.75 ns | met at 0.75 ns | sign-off electrical |
-| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.096 ns at slow | as the base (tree kept) | make clock-report, r16 |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.739 to 2.172 ns, skew 0.433 ns; fab_clk 2.016 to 2.054 ns | as the base (tree kept) | make clock-report, r16 |
-| back-to-back pairs | at most 0.1 ns of skew at fast | 1 of 4,663 pairs over, 0.102 ns (open) | as the base (tree kept) | make clock-report, r16 |
-| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew) pass | as the base | sign-off, r16 |
-| hold buffers | under 8% of cell area | 1.47% | 1.47% | make area |
-| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | bench, r16 sign-off |
-| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | bench, r16 sign-off |
+| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | sign-off slack, r17 and r17 ECO |
+| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | sign-off slack, r17 and r17 ECO |
+| data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | sign-off electrical; make eco-estimate, r17 |
+| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | make clock-report and sign-off clocks, r17 and r17 ECO |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | make clock-report, r17 and r17 ECO |
+| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | make clock-report, r17 and r17 ECO |
+| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | sign-off, r17 and r17 ECO |
+| hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | make area, r17 and r17 ECO |
+| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | bench, r17 sign-off |
+| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | bench, r17 sign-off |
 | window | 5 to 9 taps | 5 taps | unchanged | r01 |
-| size | about 69,400 cells planned; at most 140,000 synthesized | 71,278 cells | unchanged | sign-off size, r16 |
-| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | floorplan.log and make area, r16 |
-| static IR drop | 3% per rail | 0.11% (1.31 mV) on VSS, 0.10% on VDD at 94.6 mW on the workload | ir passes | sign-off ir, r16 |
-| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS passes; antenna passes | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics and antenna pass; frozen passes | sign-off, r16 |
-| RTL match | the final netlist equals the RTL | equiv passes; rtl cannot pair 213 registers (open) | equiv passes; rtl as the base (open) | sign-off equiv and rtl, r16 |
-| scan | 8 chains, equal within 2%, every chain shifts | 2 chains of 1,441 and 6 of 1,440, all shift on the routed netlist | all 8 chains shift | make scan-sim |
-| reset | no control output unknown after reset | none unknown | unchanged RTL | make x-check |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; survivors answered in doc/verification.rst | unchanged RTL | sign-off mutants, r16 |
-| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | sign-off coverage, r16 |
-| gate-level simulation | every bench run on both netlists | passes | passes | sign-off gatesim |
-| ECO size | at most 4% of the base's instances added, resized or moved | - | 243 of 86,119 (0.28%): 141 added, 102 resized, 0 moved, 0 removed | eco_changes.txt, make eco-count |
+| size | about 69,400 cells planned; at most 140,000 synthesized | 71,469 cells | unchanged | sign-off size, r17 |
+| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | floorplan.log and make area, r17 |
+| static IR drop | 3% per rail | 0.12% (1.48 mV) on VDD, 0.10% (1.23 mV) on VSS at 94.2 mW on the workload | 0.12% (1.48 mV) on VDD, 0.10% on VSS at 94.2 mW | sign-off ir, r17 and r17 ECO |
+| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS and antenna pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics, antenna and frozen pass | sign-off, r17 and r17 ECO |
+| RTL match | the final netlist equals the RTL | rtl and equiv pass; 44 of 37,349 compare points rest on 20,000 random cycles | rtl and equiv pass, as the base | sign-off rtl and equiv, r17 and r17 ECO |
+| scan | 8 chains, equal within 2%, every chain shifts | 7 chains of 1,440 and 1 of 1,439, all shift on the routed netlist | 7 chains of 1,440 and 1 of 1,439, all shift | make scan-sim, r17 and r17 ECO |
+| reset | no control output unknown after reset | none unknown | unchanged RTL | make x-check, r17 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; the six survivors are answered in doc/verification.rst | unchanged RTL | sign-off mutants, r17 |
+| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | sign-off coverage, r17 |
+| gate-level simulation | every bench run on both netlists | passes | passes | sign-off gatesim, r17 and r17 ECO |
+| ECO size | at most 4% of the base's instances added, resized or moved | - | 296 of 86,513 (0.34%): 224 added, 72 resized, 0 moved, 0 removed | eco_changes.txt, make eco-count, r17 ECO |
 
 ## Open items
 
-The first three are listed in signoff/pending (the command's rows, and the own check's row by name).
+The first is listed in signoff/pending (an own check's row, by name).
 
-- csi_top and csi_top_eco, `rtl`: 213 of 11,877 registers are not paired with the RTL (r14, r15, r16). Synthesis recoded the sequencer's state `seq_state` to one-hot and kept an unnamed binary copy for the readers outside the state machine, so nothing pairs with the RTL's state register, and every register whose next state reads it is unproved. `equiv` (final against synthesized netlist) and gate simulation of the bench on both netlists pass. The state keeps its binary encoding from commit b1f840c (doc/plan.rst, RTL freeze). Run r17 took it to detailed routing and was paused there; it has no routed result.
-- csi_top, back-to-back pairs (own check): 1 of 4,663 register pairs is over 0.1 ns of skew at fast, 0.102 ns (r14 and r16). Consecutive stages of a delay line in branch 3's frequency smoother sit below two copies of one clock gate whose leaves arrive about 0.1 ns apart. Three trees were tried: the builder's (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route) and the designed tree in the frozen outline (r14 and r16, 1 over).
-- csi_top_eco, setup: -0.291 ns at slow on 4 endpoints (br_index[8] to g_branch[0].u_hist.macro_enable), second ECO run on r16. The ECO's repair, aiming 20% under the 0.75 ns limit, rebuffered a net that met the limit (fanout28437, 348 fF at 0.74 ns). The first ECO run on r16 left 41 nets open because the incremental global route was started after the repairs; that is fixed (commit b4686ed) and the second run has no open net.
+- Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
+- The `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note).
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
-- Release 1.0 is not made.
 
 ## Use
 
@@ -66,7 +62,7 @@ Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 | `make ci` | the test command that CI runs: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make final` | the base's flow into build/csi_top/, each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
 | `make eco` | the ECO revision: eco/eco.tcl on build/csi_top/final.odb with the base's constraints patched by eco/constraints.patch, into build/csi_top_eco/ |
-| `make signoff` | both revisions from the same build: the whole `signoff run` on the base (every check, both modes), `make own-checks`, `make views`, then `make eco`, `make signoff-eco` (the command with the ECO's own limits, then `make eco-checks`) and `make views-eco` |
+| `make signoff` | both revisions from the same build: once the base's final.gds is written, two chains side by side: the whole `signoff run` on the base (every check, both modes, on SIGNOFF_JOBS cores), `make own-checks` and `make views`; and `make eco` (THREADS), `make signoff-eco` (the command with the ECO's own limits, then `make eco-checks`) and `make views-eco`. It exits non-zero if any of them fails |
 | `make own-checks` | the targets the command does not measure, on the base's final database: scan shift through every chain (`scan-sim`), the four-state reset check (`x-check`), clock insertion, skew, transition and back-to-back pairs (`clock-report`), hold-buffer area and utilization (`area`), the ECO estimate (`eco-estimate`), and each check's self-test on a spoiled input (`checks-selftest`) |
 | `make eco-checks` | scan shift, the clock targets and hold-buffer area on the ECO revision, and its changed-instance count against 4% of the base's instances (`eco-count`, with `eco-count-selftest`) |
 | `make views`, `make views-eco`, `make views-selftest` | the hand-off views of each revision (GDS, netlists, LEF abstract, Liberty and SPEF at slow and fast, SDC per mode), each checked against what it was made from; the self-test spoils each view and must see its check fail |
@@ -76,6 +72,7 @@ Give `BUILD=build/NAME` to keep a run apart. The ECO revision of a base in anoth
 
 ## Documents
 
+- runs/release_1.0.rst: the release run, its commits and verdicts; runs/runs.rst: every deciding run.
 - doc/plan.rst: the specification, with the number formats, sequencing, latency, memories, floorplan, clocking and the clock tree.
 - doc/interface.rst: ports, registers, AHB-Lite behaviour, resets and what happens when requests meet.
 - doc/integration.rst: what the chip must provide and what it can rely on, for both revisions.
