@@ -3,8 +3,10 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN ?= design.json
-BUILD ?= build/csi_top
+LEVEL ?= csi_top
 THREADS ?= 8
+
+include mk/levels.mk
 
 ifeq ($(wildcard $(DESIGN)),)
 $(error $(DESIGN) is missing)
@@ -15,13 +17,13 @@ RTL_FILES := $(call design,files)
 RTL_INCLUDES := $(call design,inc)
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS
+export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS $(LEVEL_VARS)
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 SIGNOFF := signoff
 
-.PHONY: flow layout synth scan floorplan pdn place cts groute route eco-stage final early check-floorplan clocks picture picture-route FORCE
+.PHONY: flow layout synth scan floorplan pdn spares place cts groute route eco-stage final early check-floorplan clocks picture picture-route FORCE
 
 flow: place
 layout: final
@@ -30,6 +32,7 @@ synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
@@ -40,9 +43,10 @@ final: $(BUILD)/final.gds
 # STAGE INPUTS
 # Each stage depends on a digest of its inputs' content, which is rewritten only when it
 # changes, so a fresh checkout or a touched file with the same content reruns nothing.
+# From the floorplan on, the level's settings count as inputs too.
 define digest
 	@mkdir -p $(BUILD)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
 COMMON := flow/tech.tcl
@@ -54,31 +58,34 @@ $(BUILD)/scan.sum: $(BUILD)/synth.v FORCE
 	$(call digest,flow/scan.tcl $(COMMON) $(BUILD)/synth.v,$(TOP))
 
 $(BUILD)/floorplan.sum: $(BUILD)/scan.odb FORCE
-	$(call digest,flow/floorplan.tcl $(COMMON) $(BUILD)/scan.odb)
+	$(call digest,flow/floorplan.tcl $(COMMON) $(BUILD)/scan.odb,$(LEVEL_SETTINGS))
 
 $(BUILD)/pdn.sum: $(BUILD)/floorplan.odb FORCE
-	$(call digest,flow/pdn.tcl $(COMMON) $(BUILD)/floorplan.odb)
+	$(call digest,flow/pdn.tcl $(COMMON) $(BUILD)/floorplan.odb,$(LEVEL_SETTINGS))
 
-$(BUILD)/place.sum: $(BUILD)/pdn.odb FORCE
-	$(call digest,flow/place.tcl $(COMMON) $(BUILD)/pdn.odb constraints/func.sdc)
+$(BUILD)/spares.sum: $(BUILD)/pdn.odb FORCE
+	$(call digest,flow/spares.tcl $(COMMON) $(BUILD)/pdn.odb,$(LEVEL_SETTINGS))
+
+$(BUILD)/place.sum: $(BUILD)/$(PLACE_START).odb FORCE
+	$(call digest,flow/place.tcl $(COMMON) $(BUILD)/$(PLACE_START).odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	$(call digest,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(BUILD)/place.odb constraints/func.sdc)
+	$(call digest,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(BUILD)/place.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/groute.sum: $(BUILD)/cts.odb FORCE
-	$(call digest,flow/groute.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/cts.odb constraints/func.sdc)
+	$(call digest,flow/groute.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/cts.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/route.sum: $(BUILD)/groute.odb FORCE
-	$(call digest,flow/route.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/groute.odb constraints/func.sdc)
+	$(call digest,flow/route.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/groute.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
-	$(call digest,flow/eco.tcl flow/hold_fix.tcl flow/antenna_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/route.odb constraints/func.sdc constraints/shift.sdc)
+	$(call digest,flow/eco.tcl flow/hold_fix.tcl flow/antenna_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/route.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
-	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb constraints/func.sdc)
+	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
-	$(call digest,scripts/stream_gds.py $(BUILD)/final.def,$(TOP) $(MACROS))
+	$(call digest,scripts/stream_gds.py $(BUILD)/final.def,$(TOP) $(MACROS) $(LEVEL_SETTINGS))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -105,10 +112,10 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_boxes.tcl scripts/layout_png.py
 
 # SIGN-OFF AND CHECKS
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --early $(BUILD)/place.odb --out build/signoff-early
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --early $(BUILD)/place.odb --out build/signoff-early-$(LEVEL)
 
 check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	CHECK_LEVEL=$(LEVEL) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
 # The clock targets on the clock tree stage (see clock-report in mk/checks.mk).
 CLOCK_STAGE ?= cts
@@ -118,6 +125,7 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 include mk/checks.mk
 include mk/eco.mk
 include mk/views.mk
+include mk/compact.mk
 
 # WHOLE SIGN-OFF
 # Both revisions from the same build, in two chains side by side once the base's final
@@ -158,10 +166,22 @@ own-checks:
 	  exit $$status; } 2>&1 | tee build/own-checks.log
 
 # CONTINUOUS INTEGRATION
-# The function checks, the model's self-checks, the flow to placement, the early
-# sign-off on the placed database and the floorplan and scan check.
-.PHONY: ci ci-function
-ci: ci-function place early check-floorplan
+# The function checks and the model's self-checks, then for the base and the derivative
+# side by side the flow to placement, the early sign-off on the placed database and the
+# floorplan and scan check with the level's own targets.
+.PHONY: ci ci-function ci-level ci-base ci-compact
+CI_THREADS ?= 7
+
+ci: ci-function
+	$(MAKE) -j2 ci-base ci-compact
+
+ci-level: place early check-floorplan
+
+ci-base:
+	$(MAKE) ci-level THREADS=$(CI_THREADS)
+
+ci-compact:
+	$(COMPACT) ci-level THREADS=$(CI_THREADS)
 
 ci-function:
 	python3 -m unittest discover -s model -p 'test_*.py'

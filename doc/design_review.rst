@@ -212,3 +212,38 @@ The plan was reviewed against the requirements before design work started, by re
      - minor
      - Accepted and stated in the interface (Memory test). No trusted carrier uses that read, and the run overwrites every word. Predicting the start a cycle earlier would need the synchronizer's first stage.
      - none; no bench run makes an access in a March start cycle
+
+Derivative csi_top_compact
+--------------------------
+
+The derivative (plan, Derivative csi_top_compact) was reviewed the same way, by a reviewer with the requirements, the plan and the released design's scripts and run records, hunting faults against the budgets and at the limits. The outline, die, pin pitch, hold-buffer share, spare-cell area, clock and IR drop were recomputed and found consistent. Four faults were shown, and the plan was changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R14
+     - The strips run the full core height, so at 1.6:1 they lose 20.5% of their area against 11% for the bands. With release 1.0's contents they would start near 73% and end near 82% routed, which does not route.
+     - serious
+     - The shape is sized from each region's measured contents, every region within about 3 points of the 62% average, aspect 1.5:1 to 1.8:1. A trial outline is placed and globally routed before the outline is fixed.
+     - runs c01 (derived outline: regions 67.0% to 69.2% at placement, no overflow) and t16 (1.6:1), with each region's utilization and the overflow figures
+   * - R15
+     - Spare flops created with dont_touch after placement stop the clock tree stage, which reconnects every register's clock pin (ODB-0370), and tie sharing reconnects tie loads the same way.
+     - serious
+     - Spares are created before placement without dont_touch, and the spare flops are free-running registers for the tree. dont_touch is set on the spare gates once the tree is built and the ties are shared. Spare flops stay free, because the later repairs stop on a dont_touch load pin (RSZ-3006, seen in run c01).
+     - the derivative's clock tree stage (run c02) and its clock report, with the spare flops among the sinks
+   * - R16
+     - A spare flop without scan fails the floorplan check, and one that a later change puts into use would be a register that no chain reaches.
+     - serious
+     - Spare flops are sg13g2_sdfrbp_1, stitched next to their nearest register. The chains stay within 2%, and the floorplan check lists the spares.
+     - scan shift simulation through every chain of the derivative; CI floorplan check on the derivative's placement
+   * - R17
+     - The floorplan check held every placement to 53% and the frozen core, so the derivative failed CI at its first placement.
+     - serious
+     - The derivative is a level of its own. 53% and the frozen outline stay the targets of csi_top and csi_top_eco, and the floorplan check takes its targets per level.
+     - CI floorplan check on the base's placement (53%) and on the derivative's (62%)

@@ -275,7 +275,7 @@ The budgets are the specification's for the functional ports and the project's f
      - 10.0 and 0
      - shift
 
-``test_mode`` and ``scan_en`` are static in each mode, at 0 in func and 1 in shift. In func only ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` pass logic before their first register, and every output comes straight from a register.
+``test_mode`` and ``scan_en`` are static in each mode, at 0 in func and 1 in shift, and the timing models have no arcs for them. Every output comes straight from a register. The branch sideband and the AHB address-phase controls meet logic before their first register, and ``bist_start`` meets one inverter (csi_top interface, Ports). Every other input reaches its registers through buffers and hold delay cells alone. ``core_rst_n`` resets only the reset synchronizer in func, and it reaches every core register through the synchronizer bypass only in shift, which is timed flat.
 
 The timing models give what the block itself needs at its pins, counted from the clock pin, so their setup and hold figures contain the insertion delay above. A negative setup figure means that the input may arrive after the clock edge at the pin. At the slow corner (r17) every branch data input must therefore be valid from 0.38 ns until 1.36 ns after the ``core_clk`` edge at the pin. An equalizer clocked at the time of the block's clock pin would break hold, so the chip's tree must bring the equalizers' and the combiner's registers to about the block's mean register arrival, where the budgets of the table above apply.
 
@@ -350,6 +350,90 @@ The timing models give what the block itself needs at its pins, counted from the
      - 1.12 to 1.19
 
 The figures were read from the checked timing models of r17 by scripts/views/port_timing.py: for each group the range over its pins of the worse of the rise and fall constraint, and of clock-to-output interpolated at 10 fF.
+
+Inputs that meet logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of the branch sideband (``br_valid``, ``br_symbol_start``, ``br_index``, ``br_mode``, ``br_kind``) has a plain input register, but the same pins also feed the sequencer's checks and index decodes. These decide in the cycle of the carrier whether it is taken and which SRAM word is read next, and end in the address, enable, read and write registers beside the eight SRAMs. The sideband therefore needs about 3 ns more setup at the pin than the branch data, and the worst setup path of the block starts on it in both revisions:
+
+- csi_top: from ``br_index[2]`` through an xor2, a nor4, a nand4, a nand2b and two o21ai cells, with twelve buffers, to ``g_branch[0].u_pers.macro_addr[5]`` beside the persistence SRAM of branch 0, at +0.135 ns.
+- csi_top_eco: from ``br_kind[0]`` through a nor2b, a nor4, an a21oi, a nand2b and three o21ai cells to the same register, at +0.183 ns.
+
+Both slacks come from the sign-off command's setup report at slow in func, in the release 1.0 run. The AHB address-phase controls (``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``) pass an and3, an o21ai and a nor2b into the ``ahb_hreadyout`` register, which raises their setup by about 0.4 ns against the other AHB inputs, well inside the 20 ns period.
+
+The table gives, for each input that meets logic, the largest setup over its bits from the slow timing model and the largest hold from the fast timing model of release 1.0, for each revision (csi_top_slow.lib and csi_top_fast.lib in each revision's views). Each figure is the worse of the rise and fall constraint and counts from the clock pin, like the table above. The last three rows are inputs that go straight to a register, for comparison. Hold on the sideband is set by its plain input registers, so the logic does not raise it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - inputs
+     - setup at slow, csi_top (ns)
+     - setup at slow, csi_top_eco (ns)
+     - hold at fast, csi_top (ns)
+     - hold at fast, csi_top_eco (ns)
+   * - ``br_index``
+     - 2.73
+     - 2.68
+     - 0.32
+     - 0.32
+   * - ``br_kind``
+     - 2.65
+     - 2.68
+     - 0.22
+     - 0.21
+   * - ``br_mode``
+     - 2.62
+     - 2.62
+     - 0.27
+     - 0.27
+   * - ``br_symbol_start``
+     - 2.48
+     - 2.51
+     - 0.22
+     - 0.22
+   * - ``br_valid``
+     - 2.46
+     - 2.49
+     - 0.57
+     - 0.56
+   * - ``ahb_hsel``
+     - -0.81
+     - -0.81
+     - 0.50
+     - 0.50
+   * - ``ahb_htrans[1]``
+     - -0.81
+     - -0.82
+     - 0.50
+     - 0.50
+   * - ``ahb_hready``
+     - -0.80
+     - -0.80
+     - 0.49
+     - 0.49
+   * - ``bist_start``
+     - -0.96
+     - -0.96
+     - no hold check
+     - no hold check
+   * - ``br0_rx_re``
+     - -0.48
+     - -0.48
+     - 0.53
+     - 0.53
+   * - every branch data bit
+     - -0.38
+     - -0.38
+     - 0.60
+     - 0.57
+   * - ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``
+     - -1.17
+     - -1.17
+     - 0.61
+     - 0.60
+
+We found these inputs by following every input's fan-out to its first sequential cell in the synthesized netlist of release 1.0 and in the final netlists of both revisions, and the three agree. The derivative csi_top_compact (release 1.1) is built from the same RTL in a smaller outline, so the same inputs meet the same logic. Its setup and hold must be taken from its own timing models, and none of the figures above apply to it.
 
 Resets
 ------

@@ -109,7 +109,26 @@ Ports
      - core
      - March run result
 
-Every input except ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` goes to one register with no logic before it. Every output comes from a register.
+Every output comes from a register. These inputs reach their registers through buffers and hold delay cells alone: the branch data (``br0_rx_re`` to ``br3_ch_im``), ``ahb_haddr[11:2]``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``fab_rst_n``, ``scan_in`` and ``scan_en``. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` have no load. The inputs below meet logic before their first register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - inputs
+     - logic before the first register
+   * - ``br_valid``, ``br_symbol_start``, ``br_index``, ``br_mode``, ``br_kind``
+     - Each bit has a plain input register in the sequencer. The same pins also feed the sequencer's checks and index decodes (index modulo 3, next index, last-carrier and word-start compares, whether the carrier is accepted or continues the symbol). These end in the sequencer's decode and status registers, and in the address, enable, read and write registers of all eight SRAM wrappers, because the SRAM reads of the next cycle are decided from the pins.
+   * - ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``
+     - the address-phase decode into the ``ahb_hreadyout`` register and the slave's state register
+   * - ``bist_start``
+     - one inverter, because the first synchronizer stage resets high and is built as a reset flop that holds the inverse
+   * - ``core_rst_n``
+     - none in func, where it resets only the eight synchronizer stages. With ``test_mode`` at 1 it passes the synchronizer bypass to the asynchronous reset of every core register and to the reset term of the clock gate enables.
+   * - ``test_mode``
+     - static, and drives only the synchronizer bypass
+
+Both revisions of release 1.0 (csi_top and csi_top_eco) and the derivative csi_top_compact have this structure, because they are built from the same RTL. The setup and hold that these inputs need at the pin are given in the csi_top integration notes, section Port budgets.
 
 Branch inputs
 -------------

@@ -523,3 +523,71 @@ Budgets at the slow corner
      - 40 ps uncertainty, repaired with about 10 ps of margin; all hold buffers under 8% of cell area
    * - static IR drop
      - 3% per rail, shared with the chip grid above the block
+
+Derivative csi_top_compact
+--------------------------
+
+csi_top_compact is release 1.0's design in a smaller outline, for a chip floorplan that gives the block less area. RTL, netlist, clocks, modes, port names and pin sides are the base's. It is a new tapeout, so it is signed off directly at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), and its die must stay at or under 3,080,000 um2. It carries spare cells for a later metal-only change. The base and its ECO revision keep their 53% start and frozen outline and stay buildable as released. The derivative runs the same flow scripts with its own settings (mk/levels.mk), in its own build folder, with its own constraints (the base's with the two limits changed) and its own sign-off configuration.
+
+Outline
+~~~~~~~
+
+The derivative starts at 62% on average, by our definition of utilization. Synthesis and scan give 1,255,529 um2 of standard cells and the SRAMs take 973,132 um2, so the core is about 2,025,000 um2 of free area plus the macros, 2.998 mm2.
+
+At 1.6:1 that core is 2,190.24 x 1,368.36 um. The strips run the full core height, so they lose more than the bands: 387.8 and 193.4 um wide, against 463.7 and 231.4 um in the base, while the bands only drop from 332.4 to 296.5 um. Release 1.0's placement (run r17) held these cells in each region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - region
+     - cells at placement, r17
+     - at 1.6:1
+     - derivative outline
+   * - west strip
+     - 384,519 um2
+     - 72.5%
+     - 67.2%
+   * - east strip
+     - 192,101 um2
+     - 72.6%
+     - 67.3%
+   * - band A
+     - 376,871 um2
+     - 63.2%
+     - 66.6%
+   * - band B
+     - 376,962 um2
+     - 63.2%
+     - 66.6%
+
+These are placed cells, repair buffers included, so they read about 5 points above the start. We therefore size the shape from these contents: each region's free area in proportion to what it held. The strips keep the base's 225:112 split, which matches their measured contents (384,519 to 192,101 is 2.00). With the row (3.78 um) and site (0.48 um) grids and the die limit this gives a core of 2,253.60 x 1,330.56 um (4,695 sites, 352 rows, 1.69:1) and a die of 2,273.76 x 1,353.24 um, 3,076,943 um2, 9.5% under the base's 3,399,921 um2. The strips are 430.1 and 214.6 um, the bands 277.6 um, and the start is 62.0%. The command's utilisation_pct, which counts the macros, is 74.3%.
+
+The outline was judged at global route before it was fixed. The trial with this outline (run c01) placed every region between 67.0% and 69.2% and routed globally with no overflow, Metal2 at 64.5% and Metal3 at 62.0% of their derated capacity, against 59.2% and 57.2% in r17. A trial at 1.6:1 (run t16) showed where the strips' cells go when the strips are too narrow: the placer spreads evenly, so it put about 25,000 um2 of west strip logic into the bands, and setup at placement read +0.084 ns against +0.381 ns with the derived outline. The runs' records give the region tables and the overflow figures.
+
+The growth from the start to the routed database was 7.8 points in the base. From 62% it brings every region to about 70%, which is near the limit of what routes on Metal2 to Metal5 beside the SRAM strips.
+
+Floorplan, pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script is the base's and finds its objects by query, so the macro rows, halos, spine, spine passage and pins follow the outline:
+
+- Macro rows as in the base, b0 at the north edge. History SRAMs start 430.1 um from the west core edge, the spine is 40 um, and the persistence SRAMs end 214.6 um from the east core edge.
+- Pins keep their sides, layers, order and pitch. Each branch's 48 inputs are centred on its macro row at a 2.1 um pitch, and the sideband between b1 and b2. CSI outputs face their rows on the east edge. The AHB pins sit over the east strip at a 1.92 um pitch, as in the base. The clock stays at the foot of the spine, and reset, scan and BIST pins are over the east strip on the south edge.
+- The grid keeps the base's straps: Metal1 followpins, Metal5 at a 20 um pitch over the SRAMs, and TopMetal1 (2.2 um at a 75.6 um pitch) over the core. The narrower core has 30 TopMetal1 straps, one fewer than the base.
+- The clock tree is the base's design. The trunk rises from the south pin through the spine. At the clock tree stage of c01 the core clock reached its sinks between 1.789 and 2.151 ns at slow (skew 0.362 ns), against 1.850 to 2.173 ns in r17.
+
+Timing at the production limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired to the 60 ps uncertainty with 10 ps of margin in the flow at both corners, in func and shift. The base needed 1,480 hold buffers at 40 ps and its ECO added 101 delay cells for 60 ps, about 1.8% of cell area in all, well under the 8% cap. Data nets are repaired with a slew margin that aims them at about 0.65 ns, so the 0.75 ns limit holds once routed. Setup at slow keeps 0.26 ns uncertainty and 5% OCV.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds a two-input NAND, a two-input NOR, an inverter, a buffer and a two-input mux (drive 1, 12.0 um side by side in one row) and a scan flop with reset (sg13g2_sdfrbp_1) in the row above. The groups stand at the centres of a grid laid at about 135 um over the west strip (30 groups), the east strip (20), each band (24), each pocket that a persistence macro leaves on its band (6), and the spine beside rows b0 and b3 (1), so every register has a group within about 150 um. The 124 groups take 14,174 um2, 1.13% of the standard-cell area.
+
+- flow/spares.tcl creates them after the power grid and before placement, fixed in place (FIRM) and without dont_touch. Gate inputs and the flop's data are tied low, its reset high, and gate outputs are left open. The placement stage splits and shares the ties like any others.
+- Spare flops hang on the core clock like free-running registers, so the tree builder puts them on free leaves. Scan stitching puts each next to the register nearest to it, so their scan hops are short and the chains stay within 2%.
+- The clock tree stage sets dont_touch on the spare gates once the tree is built and the ties are shared. The spare flops stay free like every register: their scan enable and scan data nets are still repaired later (scan enable buffers, shift-mode hold cells), and the resizer stops on a dont_touch load pin (RSZ-3006). It never removes a register.
+- make writes the spare list (name, cell, origin) from the final database (``make spare-list``), and the integration notes summarize it.

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set db [ord::get_db]
 read_views
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 set_corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -14,6 +14,21 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # gate at one depth, leaf clusters of 8 below the gates, and the SRAMs and free
 # registers below buffers that stand in the gates' place.
 source flow/clock_tree.tcl
+
+# SPARE CELLS
+# A level with spare cells (flow/spares.tcl) fixes its spare gates only now. The tree
+# builder has reconnected the spare flops' clock pins and placement has shared the ties,
+# and a dont_touch cell would have stopped either. Spare flops stay free like every
+# other register: their scan enable and scan data nets are still repaired (scan_en
+# buffers, shift-mode hold cells), and the resizer stops on a dont_touch load pin there
+# (RSZ-3006 at the first repair below). It never removes a register.
+set spares 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_(nand|nor|inv|buf|mux)$} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr spares
+}
+if {$spares} { puts "cts: $spares spare gates set dont_touch" }
 
 # TRUNK RULE
 # The trunk stays on the default rule. With double width and spacing, the extraction left
@@ -24,7 +39,7 @@ source flow/clock_tree.tcl
 # Port budgets count from the mean register clock, so the constraints are read again
 # now that the tree exists.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 estimate_parasitics -placement
 
 # Clock gates and their copies stand at the centre of their registers, which stretches

@@ -4,7 +4,7 @@ read_db $build/route.odb
 set block [ord::get_db_block]
 read_views
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 set_corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source flow/routing_layers.tcl

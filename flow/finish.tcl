@@ -17,7 +17,7 @@ write_def $build/final.def
 # TIMING ON EXTRACTED PARASITICS
 read_views
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 set_corner_rc
 extract_corners $build/final.spef
 report_worst_slack -max -digits 3

@@ -10,10 +10,11 @@ proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
 
 # OUTLINE
-# The outline was fixed at RTL freeze from 53% utilization (standard-cell area after scan
-# over core area less macro area) and 1.6:1 on the frozen synthesis, and is held here.
-set core_width 2304.00
-set core_height 1440.18
+# The base's outline was fixed at RTL freeze from 53% utilization (standard-cell area after
+# scan over core area less macro area) and 1.6:1 on the frozen synthesis. The derivative
+# passes its own, sized from each region's contents (plan, Derivative floorplan).
+set core_width [setting CORE_WIDTH 2304.00]
+set core_height [setting CORE_HEIGHT 1440.18]
 set row_height 3.78
 set site_width 0.48
 set margin_x 10.08

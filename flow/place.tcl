@@ -1,16 +1,16 @@
 source flow/tech.tcl
 
-read_db $build/pdn.odb
+read_db $build/[setting PLACE_START pdn].odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 read_views
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 set_corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 check_constrained
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.62
+global_placement -timing_driven -density [setting PLACE_DENSITY 0.62]
 
 # SRAM REGISTERS
 # The read registers on each SRAM's A_DOUT and the registers that drive its enables and
@@ -153,6 +153,38 @@ foreach group [serpentine $groups] {
   lassign $group x y leaf located
   set root [clock_root [$block findNet $leaf]]
   foreach item [serpentine $located] { dict lappend ordered $root [lindex $item 2] }
+}
+
+# Spare flops join their chain next to the register nearest to them. Taken as one leaf of
+# their own, they were chained from group to group across the core, and the repair then
+# resized them and buffered their scan hops.
+set spare_flops {}
+set others {}
+foreach inst [dict get $ordered core_clk] {
+  if {[string match spare_* [$inst getName]]} { lappend spare_flops $inst } else { lappend others [list $inst {*}[$inst getLocation]] }
+}
+if {[llength $spare_flops]} {
+  set after {}
+  foreach spare $spare_flops {
+    lassign [$spare getLocation] spare_x spare_y
+    set best ""
+    foreach other $others {
+      lassign $other inst x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    dict lappend after $nearest $spare
+  }
+  set merged {}
+  foreach other $others {
+    set inst [lindex $other 0]
+    lappend merged $inst
+    if {[dict exists $after $inst]} { lappend merged {*}[dict get $after $inst] }
+  }
+  dict set ordered core_clk $merged
 }
 
 set core_flops [dict get $ordered core_clk]

@@ -4,7 +4,7 @@ read_db $build/groute.odb
 set block [ord::get_db_block]
 read_views
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_sdc
 set_corner_rc
 source flow/routing_layers.tcl
 

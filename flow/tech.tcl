@@ -5,6 +5,15 @@ set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros $::env(MACROS)
 
+# LEVEL SETTINGS
+# A level other than the base passes its own through the environment; the defaults are
+# the base's.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set func_sdc [setting FUNC_SDC constraints/func.sdc]
+
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, meant as 64 fF, which stops
 # repair_design (RSZ-0169). The flow reads a run-time copy with 0.064 pF instead.
 proc sram_view {macro corner} {

@@ -1,14 +1,32 @@
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(BUILD)/place.odb"}]
 read_db $database
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # TARGETS
-set target_utilization 0.53
-set target_aspect 1.6
-set frozen_core {2304.00 1440.18}
+# The base and its ECO revision keep the outline frozen at RTL freeze. The derivative has
+# its own outline and carries spare cells (plan, Derivative).
+set level [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne "" ? $::env(CHECK_LEVEL) : "csi_top"}]
+switch $level {
+  csi_top - csi_top_eco {
+    set target_utilization 0.53
+    set target_aspect 1.6
+    set frozen_core {2304.00 1440.18}
+    set with_spares 0
+  }
+  csi_top_compact {
+    set target_utilization 0.62
+    set aspect_range {1.5 1.8}
+    set frozen_core {2253.60 1330.56}
+    set die_limit 3080000.0
+    set with_spares 1
+  }
+  default { error "check_floorplan: unknown level $level" }
+}
+puts "check_floorplan: level $level"
 set row_height 3.78
 set site_width 0.48
 set spine 40.0
@@ -36,6 +54,39 @@ proc property {name} {
   return [$found getValue]
 }
 
+# SELF-TEST
+# CHECK_SELFTEST=spares spoils the database in memory, and the spare cells must then fail.
+# At a level with spares the first group loses its flop, which is taken out of its chain
+# so that only the spare check sees it, and the second group's NAND is set dont_touch.
+# Elsewhere one spare NAND is added. The database is not written.
+set selftest [expr {[info exists ::env(CHECK_SELFTEST)] ? $::env(CHECK_SELFTEST) : ""}]
+if {$selftest eq "spares"} {
+  if {$with_spares} {
+    set flop [$block findInst spare_0_flop]
+    set nand [$block findInst spare_1_nand]
+    if {$flop eq "NULL" || $nand eq "NULL"} { error "check_floorplan: the self-test needs spare groups 0 and 1" }
+    set before [[$flop findITerm SCD] getNet]
+    set after [[$flop findITerm Q] getNet]
+    foreach iterm [$after getITerms] {
+      if {[$iterm getInst] eq $flop} continue
+      $iterm disconnect
+      $iterm connect $before
+    }
+    foreach bterm [$after getBTerms] {
+      $bterm disconnect
+      $bterm connect $before
+    }
+    odb::dbInst_destroy $flop
+    $nand setDoNotTouch 1
+    puts "check_floorplan: self-test, spare_0_flop removed and spare_1_nand set dont_touch in memory"
+  } else {
+    odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] spare_0_nand
+    puts "check_floorplan: self-test, spare_0_nand added in memory"
+  }
+} elseif {$selftest ne ""} {
+  error "check_floorplan: unknown self-test $selftest"
+}
+
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -57,7 +108,12 @@ set free_area [expr {$core_width * $core_height - $macro_area}]
 
 set problems {}
 set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} { lappend problems "aspect [format %.3f $aspect], plan $target_aspect" }
+if {[info exists aspect_range]} {
+  lassign $aspect_range aspect_low aspect_high
+  if {$aspect < $aspect_low || $aspect > $aspect_high} { lappend problems "aspect [format %.3f $aspect], plan $aspect_low to $aspect_high" }
+} elseif {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
+  lappend problems "aspect [format %.3f $aspect], plan $target_aspect"
+}
 if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} { lappend problems "core width $core_width um is off the site grid" }
 if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} { lappend problems "core height $core_height um is off the row grid" }
 set scan_area [property flow_cell_area_after_scan]
@@ -66,12 +122,18 @@ if {$scan_area eq ""} {
 } else {
   set start [expr {$scan_area / $free_area}]
   puts [format "     utilization after scan %.1f%% of core less macros (plan %.0f%%)" [expr {100 * $start}] [expr {100 * $target_utilization}]]
-  # The outline is frozen, so a later RTL change moves the start a little: one point.
+  # The outline is fixed, so a later RTL change moves the start a little: one point.
   if {abs($start - $target_utilization) > 0.01} { lappend problems [format "outline gives %.1f%% after scan" [expr {100 * $start}]] }
 }
 lassign $frozen_core frozen_width frozen_height
 if {abs($core_width - $frozen_width) > 1e-6 || abs($core_height - $frozen_height) > 1e-6} {
   lappend problems "core $core_width x $core_height um, frozen $frozen_width x $frozen_height um"
+}
+set die [$block getDieArea]
+if {[info exists die_limit]} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  puts [format "     die %.2f x %.2f um, %.0f um2 (plan at most %.0f um2)" [um [$die dx]] [um [$die dy]] $die_area $die_limit]
+  if {$die_area > $die_limit} { lappend problems [format "die area %.0f um2" $die_area] }
 }
 foreach {name value} [list flow_core_width $frozen_width flow_core_height $frozen_height flow_spine $spine flow_halo_side $halo_side flow_halo_pins $halo_pins] {
   set set_value [property $name]
@@ -169,7 +231,6 @@ proc port_side {name} {
     default { return south }
   }
 }
-set die [$block getDieArea]
 set problems {}
 set branch_span {}
 foreach bterm [$block getBTerms] {
@@ -321,7 +382,149 @@ if {[llength $lengths] == $chains && ![llength $problems]} {
     lappend problems "chains hold [tcl::mathop::+ {*}$lengths] of [llength $scan_flops] scan flops"
   }
 }
+if {$with_spares} {
+  set spare_flops {}
+  foreach inst $scan_flops {
+    if {[string match spare_* [$inst getName]]} { lappend spare_flops $inst }
+  }
+  set chained 0
+  foreach inst $spare_flops {
+    if {[dict exists $visited $inst]} {
+      incr chained
+    } else {
+      lappend problems "spare flop [$inst getName] is in no chain"
+    }
+  }
+  puts "     chains hold $chained of [llength $spare_flops] spare flops, counted among the scan flops"
+}
 verdict "$chains scan chains within [expr {100 * $chain_spread}]%" $problems
+
+# SPARES
+# Placement may have merged a group's own ties into shared ones, and repair_tie_fanout
+# names the ties it adds after their loads (spare_0_flop_26120), so tie cells are not
+# counted.
+set spare_kinds {
+  nand sg13g2_nand2_1
+  nor sg13g2_nor2_1
+  inv sg13g2_inv_1
+  buf sg13g2_buf_1
+  mux sg13g2_mux2_1
+  flop sg13g2_sdfrbp_1
+}
+set spare_share {0.008 0.012}
+set spare_reach 150.0
+
+proc tied {iterm master} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $master} { return 1 }
+  }
+  return 0
+}
+
+set problems {}
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { lappend spares $inst }
+}
+if {!$with_spares} {
+  foreach inst $spares { lappend problems "[$inst getName] is a spare cell" }
+  if {[llength $spares]} { verdict "no spare cells at level $level" $problems }
+} else {
+  set groups [dict create]
+  set spare_area 0.0
+  foreach inst $spares {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+    if {![regexp {^spare_(\d+)_([a-z]+)$} $name -> index kind]} {
+      lappend problems "$name is not named spare_<index>_<kind>"
+      continue
+    }
+    if {![dict exists $spare_kinds $kind]} {
+      lappend problems "$name is of no spare kind"
+      continue
+    }
+    if {[$master getName] ne [dict get $spare_kinds $kind]} { lappend problems "$name is [$master getName], plan [dict get $spare_kinds $kind]" }
+    dict set groups $index $kind $inst
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  dict for {index group} $groups {
+    set missing {}
+    foreach {kind cell} $spare_kinds {
+      if {![dict exists $group $kind]} { lappend missing $kind }
+    }
+    if {[llength $missing]} { lappend problems "group $index lacks [join $missing {, }]" }
+  }
+
+  # Ties, clock and scan
+  set flop_origins {}
+  dict for {index group} $groups {
+    dict for {kind inst} $group {
+      set name [$inst getName]
+      if {[$inst isDoNotTouch]} { lappend problems "$name is dont_touch before the clock tree" }
+      if {$kind eq "flop"} {
+        lappend flop_origins [$inst getLocation]
+        if {[source_of [[$inst findITerm CLK] getNet]] ne "core_clk"} { lappend problems "$name/CLK is not on the core clock" }
+        if {![tied [$inst findITerm RESET_B] sg13g2_tiehi]} { lappend problems "$name/RESET_B is not tied high" }
+        if {![tied [$inst findITerm D] sg13g2_tielo]} { lappend problems "$name/D is not tied low" }
+        if {[source_of [[$inst findITerm SCE] getNet]] ne "scan_en"} { lappend problems "$name/SCE is not on scan_en" }
+        set scan_source [source_of [[$inst findITerm SCD] getNet]]
+        if {$scan_source eq "$name/Q"} {
+          lappend problems "$name/SCD loops to its own Q"
+        } elseif {![string match {scan_in\[*\]} $scan_source]} {
+          set source_inst [$block findInst [string range $scan_source 0 [string last / $scan_source]-1]]
+          if {$source_inst eq "NULL" || ![string match sg13g2_sdf* [[$source_inst getMaster] getName]]} {
+            lappend problems "$name/SCD is driven by '$scan_source', not a flop or scan input"
+          }
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { lappend problems "$name/$pin is connected" }
+        } elseif {![tied $iterm sg13g2_tielo]} {
+          lappend problems "$name/$pin is not tied low"
+        }
+      }
+    }
+  }
+
+  set other_area [expr {$cell_area - $spare_area}]
+  set share [expr {$spare_area / $other_area}]
+  puts [format "     %d groups, %.0f um2, %.2f%% of the other standard-cell area (plan %.1f%% to %.1f%%)" \
+    [dict size $groups] $spare_area [expr {100 * $share}] [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
+  if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} { lappend problems [format "spare cells are %.2f%% of the other area" [expr {100 * $share}]] }
+
+  # Reach of the spare flops
+  if {[llength $flop_origins]} {
+    set worst -1
+    set worst_register ""
+    foreach inst $scan_flops {
+      if {[string match spare_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set nearest ""
+      foreach origin $flop_origins {
+        lassign $origin spare_x spare_y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register [$inst getName]
+      }
+      if {[um $nearest] > $spare_reach} { lappend problems [format "%s is %.1f um from the nearest spare flop" [$inst getName] [um $nearest]] }
+    }
+    puts [format "     worst register %.1f um from a spare flop (%s), plan at most %.0f um" [um $worst] $worst_register $spare_reach]
+  } else {
+    lappend problems "no spare flops"
+  }
+  verdict "[dict size $groups] spare groups complete, tied off and within [format %.0f $spare_reach] um of every register" $problems
+}
 
 # ROUTING LAYERS
 # Signals stay on Metal1 to Metal5; supply pins are on TopMetal1 and TopMetal2 is empty.

@@ -1,0 +1,25 @@
+# LEVELS
+# csi_top (the base, and with eco/ the ECO revision) runs the flow on its defaults.
+# csi_top_compact, the derivative, runs the same scripts with the settings below (plan,
+# Derivative), and make passes them to every stage through the environment.
+ifeq ($(LEVEL),csi_top)
+BUILD ?= build/csi_top
+LEVEL_VARS :=
+PLACE_START := pdn
+FUNC_SDC_FILES := constraints/func.sdc
+SHIFT_SDC_FILES := constraints/shift.sdc
+else ifeq ($(LEVEL),csi_top_compact)
+BUILD ?= build/csi_top_compact
+FUNC_SDC := constraints/compact/func.sdc
+CORE_WIDTH ?= 2253.60
+CORE_HEIGHT ?= 1330.56
+PLACE_START := spares
+PLACE_DENSITY ?= 0.72
+SPARE_PITCH ?= 135.0
+LEVEL_VARS := FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE_DENSITY SPARE_PITCH
+FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
+SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
+else
+$(error unknown LEVEL $(LEVEL): csi_top or csi_top_compact)
+endif
+LEVEL_SETTINGS := $(foreach name,$(LEVEL_VARS),$(name)=$($(name)))
