@@ -52,7 +52,7 @@ endef
 COMMON := flow/tech.tcl
 
 $(BUILD)/synth.sum: FORCE
-	$(call digest,flow/synth.tcl $(DESIGN) $(RTL_FILES),$(TOP) $(RTL_INCLUDES) $(MACROS))
+	$(call digest,flow/synth.tcl $(DESIGN) $(RTL_FILES),$(TOP) $(RTL_INCLUDES) $(MACROS) $(LEVEL_SETTINGS))
 
 $(BUILD)/scan.sum: $(BUILD)/synth.v FORCE
 	$(call digest,flow/scan.tcl $(COMMON) $(BUILD)/synth.v,$(TOP))

@@ -33,9 +33,20 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # MAPPING
+# The derivative maps its flops after ABC (SYNTH_LATE_FLOPS=1), which proves a few flop
+# inputs constant (top bits of the square trees in the pilot error units). Mapped before
+# ABC, those flops stay with their data tied low. They hold their power-up value until
+# their first clock and do no work, and the sign-off RTL comparison can settle them only
+# by random simulation.
+set late_flops [expr {[info exists ::env(SYNTH_LATE_FLOPS)] && $::env(SYNTH_LATE_FLOPS)}]
 techmap -map $platform/cells_latch.v
-dfflibmap -liberty $liberty {*}$dont_use_args
-opt
+if {$late_flops} {
+  dfflibmap -prepare -liberty $liberty {*}$dont_use_args
+  opt -noff
+} else {
+  dfflibmap -liberty $liberty {*}$dont_use_args
+  opt
+}
 setundef -zero
 
 set constraints $build/abc.constr
@@ -48,6 +59,12 @@ close $file
 # left out because placement removes and redoes it.
 abc -D $period_ps -constr $constraints -liberty $liberty {*}$dont_use_args \
   -script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
+
+if {$late_flops} {
+  opt_dff -nodffe -nosdff
+  opt_clean
+  dfflibmap -liberty $liberty {*}$dont_use_args
+}
 
 splitnets
 opt_clean -purge

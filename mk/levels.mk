@@ -10,13 +10,14 @@ FUNC_SDC_FILES := constraints/func.sdc
 SHIFT_SDC_FILES := constraints/shift.sdc
 else ifeq ($(LEVEL),csi_top_compact)
 BUILD ?= build/csi_top_compact
+SYNTH_LATE_FLOPS := 1
 FUNC_SDC := constraints/compact/func.sdc
 CORE_WIDTH ?= 2253.60
 CORE_HEIGHT ?= 1330.56
 PLACE_START := spares
 PLACE_DENSITY ?= 0.72
 SPARE_PITCH ?= 135.0
-LEVEL_VARS := FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE_DENSITY SPARE_PITCH
+LEVEL_VARS := SYNTH_LATE_FLOPS FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE_DENSITY SPARE_PITCH
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
 else

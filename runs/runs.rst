@@ -232,3 +232,21 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - DRC 0, LVS pass, both revisions
      - SIGNOFF PASS for csi_top and csi_top_eco; databases identical to r17 and r17 ECO; 32 pairs over 0.1 ns
+   * - c01
+     - derivative csi_top_compact, trial of the derived outline 2,253.60 x 1,330.56 um with the first spare grid (runs/c01_trial_outline.rst)
+     - global route
+     - -0.054
+     - -
+     - +0.011
+     - 0
+     - -
+     - 62.0% at the start; regions 67.0% to 69.2% placed; first clock tree stage stopped on a dont_touch spare flop (RSZ-3006)
+   * - t16
+     - derivative at 1.6:1, 2,190.24 x 1,368.36 um, 4 threads (runs/t16_trial_outline.rst)
+     - global route
+     - +0.061
+     - -
+     - +0.011
+     - 0
+     - -
+     - 62.0% at the start; regions 67.4% to 69.7% placed, 32,000 um2 of strip logic in the bands
