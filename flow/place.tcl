@@ -155,9 +155,9 @@ foreach group [serpentine $groups] {
   foreach item [serpentine $located] { dict lappend ordered $root [lindex $item 2] }
 }
 
-# Spare flops join their chain next to the register nearest to them. Taken as one leaf of
-# their own, they were chained from group to group across the core, and the repair then
-# resized them and buffered their scan hops.
+# Spare flops join their chain between the two consecutive registers where they add the
+# least scan wire. Taken as one leaf of their own, they were chained from group to group
+# across the core, and the repair then resized them and buffered their scan hops.
 set spare_flops {}
 set others {}
 foreach inst [dict get $ordered core_clk] {
@@ -168,21 +168,24 @@ if {[llength $spare_flops]} {
   foreach spare $spare_flops {
     lassign [$spare getLocation] spare_x spare_y
     set best ""
-    foreach other $others {
-      lassign $other inst x y
-      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $inst
+    for {set index 0} {$index < [llength $others] - 1} {incr index} {
+      lassign [lindex $others $index] - x1 y1
+      lassign [lindex $others [expr {$index + 1}]] - x2 y2
+      set added [expr {abs($x1 - $spare_x) + abs($y1 - $spare_y) + abs($x2 - $spare_x) + abs($y2 - $spare_y) \
+        - abs($x2 - $x1) - abs($y2 - $y1)}]
+      if {$best eq "" || $added < $best} {
+        set best $added
+        set position $index
       }
     }
-    dict lappend after $nearest $spare
+    dict lappend after $position $spare
   }
   set merged {}
+  set index 0
   foreach other $others {
-    set inst [lindex $other 0]
-    lappend merged $inst
-    if {[dict exists $after $inst]} { lappend merged {*}[dict get $after $inst] }
+    lappend merged [lindex $other 0]
+    if {[dict exists $after $index]} { lappend merged {*}[dict get $after $index] }
+    incr index
   }
   dict set ordered core_clk $merged
 }
