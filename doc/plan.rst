@@ -527,7 +527,12 @@ Budgets at the slow corner
 Derivative csi_top_compact
 --------------------------
 
-csi_top_compact is release 1.0's design in a smaller outline, for a chip floorplan that gives the block less area. RTL, netlist, clocks, modes, port names and pin sides are the base's. It is a new tapeout, so it is signed off directly at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), and its die must stay at or under 3,080,000 um2. It carries spare cells for a later metal-only change. The base and its ECO revision keep their 53% start and frozen outline and stay buildable as released. The derivative runs the same flow scripts with its own settings (mk/levels.mk), in its own build folder, with its own constraints (the base's with the two limits changed) and its own sign-off configuration.
+csi_top_compact is release 1.0's design in a smaller outline, for a chip floorplan that gives the block less area. RTL, clocks, modes, port names and pin sides are the base's, and so is the netlist but for the 45 flops that its synthesis drops (Synthesis below). It is a new tapeout, so it is signed off directly at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), and its die must stay at or under 3,080,000 um2. It carries spare cells for a later metal-only change. The base and its ECO revision keep their 53% start and frozen outline and stay buildable as released. The derivative runs the same flow scripts with its own settings (mk/levels.mk), in its own build folder, with its own constraints (the base's with the two limits changed) and its own sign-off configuration.
+
+Synthesis
+~~~~~~~~~
+
+The derivative maps its flops after ABC instead of before (SYNTH_LATE_FLOPS in flow/synth.tcl). ABC proves the inputs of 44 flops constant, the top bits of the carry-save rows of the square trees in the four pilot error units (11 in each: ``channel_sum``, ``received_sum`` and ``error_sum`` bits). Mapped before ABC, as in release 1.0, those flops stay with their data tied low and no reset. They do no work, and they hold their power-up value until their first clock, so the sign-off RTL comparison could settle them only by 20,000 random cycles and not by proof. Mapped after ABC, they are removed, and one more flop is merged with its equal (``u_sequencer.expect_index[0]`` with ``in_index[0]``, which the comparison proves). Everything else in the netlist is release 1.0's.
 
 Outline
 ~~~~~~~

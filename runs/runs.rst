@@ -250,3 +250,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - -
      - 62.0% at the start; regions 67.4% to 69.7% placed, 32,000 um2 of strip logic in the bands
+   * - c02
+     - derivative's first layout, release 1.0's netlist with 124 spare groups (runs/c02_first_layout.rst)
+     - GDS, sign-off command without drc, ir and the function checks
+     - +0.048 (flow)
+     - 0
+     - +0.008 at 60 ps (flow)
+     - 0
+     - 0 router markers; LVS, antenna, equiv pass
+     - regions 71.7% to 75.6% routed; 1.63% hold buffers; pairs within 0.1 ns (worst 0.097 ns); rtl note of release 1.0 stays
