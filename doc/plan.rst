@@ -579,7 +579,7 @@ The floorplan script is the base's and finds its objects by query, so the macro 
 
 - Macro rows as in the base, b0 at the north edge. History SRAMs start 430.1 um from the west core edge, the spine is 40 um, and the persistence SRAMs end 214.6 um from the east core edge.
 - Pins keep their sides, layers, order and pitch. Each branch's 48 inputs are centred on its macro row at a 2.1 um pitch, and the sideband between b1 and b2. CSI outputs face their rows on the east edge. The AHB pins sit over the east strip at a 1.92 um pitch, as in the base. The clock stays at the foot of the spine, and reset, scan and BIST pins are over the east strip on the south edge.
-- The grid keeps the base's straps: Metal1 followpins, Metal5 at a 20 um pitch over the SRAMs, and TopMetal1 (2.2 um at a 75.6 um pitch) over the core. The narrower core has 30 TopMetal1 straps, one fewer than the base.
+- The grid keeps the base's straps: Metal1 followpins, Metal5 at a 20 um pitch over the SRAMs, and TopMetal1 (2.2 um at a 75.6 um pitch for each rail) over the core. The TopMetal1 straps start at the base's positions (VSS at x 22.58 um, VDD at 60.38 um); the last is VDD at 2,252.78 um.
 - The clock tree is the base's design. The trunk rises from the south pin through the spine. At the clock tree stage of c01 the core clock reached its sinks between 1.789 and 2.151 ns at slow (skew 0.362 ns), against 1.850 to 2.173 ns in r17.
 
 Timing at the production limits

@@ -142,6 +142,7 @@ set macro_outputs 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set cells [cell_record]
   set nets [net_record]
+  set setup_start [tcl::mathfunc::min {*}[lmap corner {slow fast} { sta::worst_slack_scene [sta::find_scene $corner] max }]]
 
   # Design rules
   # Every placed cell is locked while the repairs and the legalization run, so that
@@ -177,11 +178,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $held]} { unset_dont_touch $held }
 
   # Setup and hold
-  # Setup is repaired in the first round only, because its rebuffering reads the same
-  # global routes. Hold keeps 10 ps over its uncertainty, and 20 ps in the last round,
-  # because routing a round's own buffers took up to 14 ps from the repaired paths and
-  # no round follows the last.
-  if {$round == 1} { repair_timing -setup -setup_margin 0.0 -repair_tns 100 }
+  # Setup is repaired in the first round, and again in a later round whose extracted
+  # start misses it. The first round's repair reads estimates for the nets that it
+  # changes, and the derivative's routed wires took 0.09 ns from the repaired branch
+  # input paths (run c03), so a later round repairs with 50 ps of margin. Hold keeps 10
+  # ps over its uncertainty, and 20 ps in the last round, because routing a round's own
+  # buffers took up to 14 ps from the repaired paths and no round follows the last.
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  } elseif {$setup_start < 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  }
   set hold_fixed [insert_hold_cells $short $hold_margin hold_fix_r$round]
   repair_timing -hold -hold_margin $hold_margin
   puts "eco: round $round repaired at [minutes] min, [llength $hold_fixed] delay cells at listed hold endpoints"
@@ -290,7 +297,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_check_types -max_slew -max_capacitance -violators -digits 3
   set scenes [list [sta::find_scene slow] [sta::find_scene fast]]
   set hold [tcl::mathfunc::min {*}[lmap scene $scenes { sta::worst_slack_scene $scene min }]]
-  if {$hold >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] && ![check_antennas]} break
+  set setup [tcl::mathfunc::min {*}[lmap scene $scenes { sta::worst_slack_scene $scene max }]]
+  if {$hold >= 0 && $setup >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count] && ![check_antennas]} break
 }
 
 # FILL
