@@ -155,9 +155,11 @@ foreach group [serpentine $groups] {
   foreach item [serpentine $located] { dict lappend ordered $root [lindex $item 2] }
 }
 
-# Spare flops join their chain between the two consecutive registers where they add the
-# least scan wire. Taken as one leaf of their own, they were chained from group to group
-# across the core, and the repair then resized them and buffered their scan hops.
+# Spare flops join their chain between two consecutive registers that both lie near them,
+# so that both of their scan hops stay short. Taken as one leaf of their own, they were
+# chained from group to group across the core, and the repair then resized them and
+# buffered their scan hops. Placed where they added the least wire, they went into the
+# chain's long hops and drove them.
 set spare_flops {}
 set others {}
 foreach inst [dict get $ordered core_clk] {
@@ -171,10 +173,9 @@ if {[llength $spare_flops]} {
     for {set index 0} {$index < [llength $others] - 1} {incr index} {
       lassign [lindex $others $index] - x1 y1
       lassign [lindex $others [expr {$index + 1}]] - x2 y2
-      set added [expr {abs($x1 - $spare_x) + abs($y1 - $spare_y) + abs($x2 - $spare_x) + abs($y2 - $spare_y) \
-        - abs($x2 - $x1) - abs($y2 - $y1)}]
-      if {$best eq "" || $added < $best} {
-        set best $added
+      set hop [expr {max(abs($x1 - $spare_x) + abs($y1 - $spare_y), abs($x2 - $spare_x) + abs($y2 - $spare_y))}]
+      if {$best eq "" || $hop < $best} {
+        set best $hop
         set position $index
       }
     }
