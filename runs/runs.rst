@@ -259,3 +259,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - 0 router markers; LVS, antenna, equiv pass
      - regions 71.7% to 75.6% routed; 1.63% hold buffers; pairs within 0.1 ns (worst 0.097 ns); rtl note of release 1.0 stays
+   * - c03
+     - derivative with its own synthesis (flops mapped after ABC), clean clone, make signoff-compact (runs/c03_release_candidate.rst)
+     - GDS, sign-off command without drc (stopped)
+     - -0.072 (sign-off)
+     - -0.153
+     - +0.011 at 60 ps (flow)
+     - 0
+     - LVS, antenna, equiv, rtl (full proof) pass
+     - 3 branch input paths short after the ECO stage's reroute; 19 spare flops resized at placement
