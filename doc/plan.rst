@@ -587,6 +587,11 @@ Timing at the production limits
 
 Hold is repaired to the 60 ps uncertainty with 10 ps of margin in the flow at both corners, in func and shift. The base needed 1,480 hold buffers at 40 ps and its ECO added 101 delay cells for 60 ps, about 1.8% of cell area in all, well under the 8% cap. Data nets are repaired with a slew margin that aims them at about 0.65 ns, so the 0.75 ns limit holds once routed. Setup at slow keeps 0.26 ns uncertainty and 5% OCV.
 
+Branch input paths
+~~~~~~~~~~~~~~~~~~
+
+The worst setup path of release 1.0 starts at the sideband pins (``br_index``, ``br_kind`` and the rest), passes the sequencer's index and kind decode, and ends at an address register beside a branch 0 SRAM. It is the first path that a later increase of the chip's input delay breaks. Its length is set by the floorplan. The sideband pins stand on the west edge between rows b1 and b2, and the address pins of the branch 0 macros face band A, so the path must cross the west strip and the history column and rise past row b1. That is about 2.1 mm at the least in the derivative's outline, about 0.1 mm less than in the base, because the west strip and the bands are narrower. The decode serves the address registers of all eight macros, from branch 0 at the north edge to branch 3 at the south. The placer puts it at the top edge of band B, under the persistence macro of branch 2, which makes the branch 0 path about 2.5 mm in run c02. In band A it would shorten that path to about 2.1 mm but lengthen the branch 3 path to about 2.6 mm. The middle, where all four legs would be short, lies under the macros of rows b1 and b2 and in the spine passage, which stays free of cells. The derivative therefore relies on its outline and on the post-route ECO stage, which repairs setup again once the rerouted wires are extracted (run c03 missed these paths by 0.072 ns before that).
+
 Spare cells
 ~~~~~~~~~~~
 
