@@ -134,7 +134,7 @@ include mk/compact.mk
 # revision's: the ECO from the base's final database, the command on it with its own
 # limits, its own checks (with the changed-instance count) and its views. The base's
 # command runs on SIGNOFF_JOBS cores while the ECO takes THREADS. Misses are listed in
-# signoff/pending.
+# tb/pending.
 .PHONY: signoff signoff-base signoff-revision own-checks
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 6

@@ -474,3 +474,92 @@ Revisions
 The base revision csi_top goes to engineering samples and the ECO revision csi_top_eco is the production stepping. The ECO revision raises the hold uncertainty to 60 ps at every corner and mode and lowers the data transition limit to 0.75 ns. Every other limit is the base's.
 
 The ECO keeps the clock tree, the SRAMs, the pins and the outline, so the pin map, the abstract, the supply straps and the clock figures above hold for both revisions. It adds hold buffers and delay cells and resizes drivers on the base's routed database, within 4% of the base's instances, and its netlist stays equivalent to the base's. The ECO script lists every added, resized, moved and removed instance in build/csi_top_eco/eco_changes.txt. On r17 it changed 296 of 86,513 instances (0.34%, against at most 3,460): 224 added and 72 resized, and no cell of the base moved (runs/r17_eco_revision.rst). Its setup slack at slow is +0.183 ns and its hold slack at 60 ps of uncertainty +0.010 ns at fast; its core_clk register arrivals at slow are 1.688 to 2.108 ns (skew 0.420 ns) against the base's 1.688 to 2.113 ns, and its mean register arrivals at slow are 1.786 ns (core_clk) and 1.864 ns (fab_clk) against the base's 1.790 and 1.866 ns, at fast 0.764 and 0.779 ns against 0.766 and 0.779 ns; they differ by the wires that its rounds routed again (the sign-off command's figures). The netlists, parasitics, timing models, constraints (hold uncertainty 0.06 ns) and GDS of the two revisions therefore differ, and the chip must take each revision's own views.
+
+Derivative csi_top_compact
+--------------------------
+
+csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip floorplan that gives it less area. Ports, pin sides, layers, clocks, modes, resets, the register map and everything seen at the ports are release 1.0's, so the neighbours, resets and test sections above hold for it unchanged. It is signed off at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), like csi_top_eco. The chip must take its own views, written by ``make views-compact`` into build/csi_top_compact/views-handoff/ and checked as the base's are. What differs from release 1.0:
+
+- Outline. The core is 2,253.60 x 1,330.56 um inside a die of 2,273.76 x 1,353.24 um (3,076,943 um2, against 3,399,921 um2). The margins from core to die edge are the base's (10.08 um west and east, 11.34 um north and south).
+- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c04), spare flops included.
+- Pins. Every pin keeps its side, layer, order and pitch, and moves with the outline. The table is printed from the final database by scripts/pin_map.tcl (centres from the die's lower-left corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 22 14
+
+   * - side
+     - layer
+     - ports, in order
+     - span (um)
+     - pitch (um)
+   * - north
+     - Metal2
+     - ``fab_clk`` to ``ahb_irq``, in the base's order
+     - x 2,074.08 to 2,243.04
+     - 1.92
+   * - east
+     - Metal3
+     - ``csi_weight0``
+     - y 1,249.08 to 1,240.68
+     - 2.10
+   * - east
+     - Metal3
+     - ``csi_weight1``
+     - y 780.36 to 771.96
+     - 2.10
+   * - east
+     - Metal3
+     - ``csi_valid``, ``csi_symbol_start``, ``csi_combined``
+     - y 684.18 to 669.48
+     - 2.10
+   * - east
+     - Metal3
+     - ``csi_weight2``
+     - y 580.02 to 571.62
+     - 2.10
+   * - east
+     - Metal3
+     - ``csi_weight3``
+     - y 111.30 to 102.90
+     - 2.10
+   * - south
+     - Metal2
+     - ``core_clk``
+     - x 1,244.64
+     - -
+   * - south
+     - Metal2
+     - ``core_rst_n`` to ``bist_fail``, in the base's order
+     - x 2,074.08 to 2,124.48
+     - 2.40
+   * - west
+     - Metal3
+     - ``br0_rx_re``, ``br0_rx_im``, ``br0_ch_re``, ``br0_ch_im``, from north to south
+     - y 1,295.28 to 1,196.58
+     - 2.10
+   * - west
+     - Metal3
+     - the same four buses of branch 1
+     - y 826.56 to 727.86
+     - 2.10
+   * - west
+     - Metal3
+     - ``br_valid``, ``br_symbol_start``, ``br_index``, ``br_mode``, ``br_kind``
+     - y 694.68 to 656.88
+     - 2.10
+   * - west
+     - Metal3
+     - the same four buses of branch 2
+     - y 626.22 to 527.52
+     - 2.10
+   * - west
+     - Metal3
+     - the same four buses of branch 3
+     - y 157.50 to 58.80
+     - 2.10
+
+- Supplies. The TopMetal1 straps keep their width (2.2 um), pitch (75.6 um for each rail) and first positions (VSS at x 22.58 um, VDD at 60.38 um), and the last is VDD at x 2,252.78 um. Metal5 straps over the SRAMs are the base's.
+- Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. At the clock tree stage of run c04 (placement estimates, slow) ``core_clk`` reaches its sinks between 1.879 and 2.174 ns (skew 0.294 ns). On the final database of run c02, the own clock check at fast read 0.766 to 0.922 ns for ``core_clk`` and 0.815 to 0.832 ns for ``fab_clk``, with every back-to-back register pair within 0.097 ns. c04's final database has not been through the clock check, and the chip must read the insertion at the pins from the derivative's own timing models, which are not written yet. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival.
+- Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of run c04). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
+- Timing. In run c04 the flow's own extraction meets setup at slow (+0.022 ns) and hold at 60 ps of uncertainty at fast (+0.019 ns), and two data pins are over the 0.75 ns transition limit (0.773 ns, open). The sign-off command's run on c04 had not ended. The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the address registers of the branch 0 SRAMs are the worst setup paths of the derivative too.

@@ -2,56 +2,67 @@
 
 csi_top is the pilot interference estimator and CSI weighting unit of a four-branch ISDB-T demodulator. The four equalizers send one carrier per cycle each. At the scattered pilots the block measures the error power against the known pilot, smooths it per pilot column over symbols (history in SRAM) and over a 5-tap window of columns in frequency, and interpolates it to every carrier. It flags narrowband interferers with a persistence count per carrier (also in SRAM), and returns a 5-bit weight per branch and a 6-bit combined weight for every data carrier, 27 cycles after the carrier. It is one flat block on IHP SG13G2 at 115 MHz, with eight single-port SRAMs, an AHB-Lite register slave on a 50 MHz fabric clock, full scan in eight chains and a March C- memory test.
 
-There are two revisions. csi_top, the base, goes to engineering samples. csi_top_eco, the production stepping, is a hold and transition ECO on the base's routed database: hold uncertainty 60 ps in place of 40 ps and data transition at most 0.75 ns in place of 1.0 ns, with the clock tree, SRAMs, pins and outline kept.
+Release 1.0 has two revisions. csi_top, the base, goes to engineering samples. csi_top_eco, the production stepping, is a hold and transition ECO on the base's routed database: hold uncertainty 60 ps in place of 40 ps and data transition at most 0.75 ns in place of 1.0 ns, with the clock tree, SRAMs, pins and outline kept.
+
+Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outline for a chip floorplan that gives the block less area, a core of 2,253.60 x 1,330.56 um at 62% start utilization inside a die of 3,076,943 um2 (9.5% under the base's 3,399,921 um2). It is to be signed off directly at the production stepping's limits, and it carries 124 spare groups for a later metal-only change.
 
 ![csi_top routed (r17, the databases of release 1.0): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r17_final.png)
 
+![csi_top_compact routed (run c04, the derivative's release run, not signed off), colours as above](runs/img/c04_final.png)
+
 ## Status
 
-**Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, signoff/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
+**Release 1.1 is not released yet.** The derivative csi_top_compact is built by `make signoff-compact` from committed files, and its release run (run c04, runs/c04_release_run.rst, from a clean clone) reached GDS: setup met at slow (+0.022 ns on the flow's extraction), hold met at 60 ps (+0.019 ns at fast), no router marker or antenna, 1.63% hold buffers, every floorplan, scan-chain and spare-cell check passed, but two data pins at 0.773 and 0.770 ns over the 0.75 ns transition limit (open, tb/pending). The sign-off command's run on c04 had passed design, size, bench, placement, structure, antenna, crossings, coverage, grid and equiv when this was written; the rest, the own checks and the views of c04 have not been run to the end. The earlier run c02 (release 1.0's netlist, runs/c02_first_layout.rst) passed the command's timing, clocks, electrical, equiv, structure, LVS, antenna and rtl checks with the spare cells, and met the back-to-back pair target (worst 0.097 ns at fast). The derivative's own synthesis makes the rtl check a full proof (run c03). Release 1.0 still builds: a clean clone rebuilt both of its revisions with the current flow to the same final databases, bit for bit (runs/release_1.0_rebuild.rst).
 
-- csi_top, run r17 (RTL of commit b1f840c, flow of commit 07cfebc; runs/r17_state_encoding.rst): the sign-off command's verdict is **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), with its figures recorded in runs/signoff.csv; the release run gives SIGNOFF PASS with 30 (the record check then compared those figures). Of the project's own checks, all pass but the back-to-back pair skew: 32 of 4,663 register pairs are over 0.1 ns at fast, the worst at 0.133 ns (signoff/pending).
+**Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
+
+- csi_top, run r17 (RTL of commit b1f840c, flow of commit 07cfebc; runs/r17_state_encoding.rst): the sign-off command's verdict is **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), with its figures recorded in runs/signoff.csv; the release run gives SIGNOFF PASS with 30 (the record check then compared those figures). Of the project's own checks, all pass but the back-to-back pair skew: 32 of 4,663 register pairs are over 0.1 ns at fast, the worst at 0.133 ns (tb/pending).
 - csi_top_eco, the ECO revision on r17's final database (eco/eco.tcl of commit 4976b13; runs/r17_eco_revision.rst): setup is met at slow (+0.183 ns), hold at 60 ps of uncertainty in both modes at every corner (+0.010 ns at fast), no pin is over 0.75 ns, and 296 of 86,513 instances changed (0.34% against 4%). The command's verdict on it in the release run is SIGNOFF PASS (31 checks passed, frozen included); its own sign-off run on r17's ECO had failed only on the stale pending row of the earlier setup miss. Its own checks pass but the pair skew, which is the base's tree's.
 
 The RTL is frozen since commit 56a2256, with the outline: a core of 2,304.00 x 1,440.18 um inside a die of 2,324.16 x 1,462.86 um (3.400 mm2). After the freeze it was changed three times, each for a report of a run (doc/plan.rst, RTL freeze).
 
 ## Targets
 
-Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release run are the same (runs/release_1.0.rst).
+Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The derivative's figures come from its release run c04.
 
-| target | specification | csi_top | csi_top_eco | source |
-|---|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | sign-off slack, r17 and r17 ECO |
-| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | sign-off slack, r17 and r17 ECO |
-| data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | sign-off electrical; make eco-estimate, r17 |
-| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | make clock-report and sign-off clocks, r17 and r17 ECO |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | make clock-report, r17 and r17 ECO |
-| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | make clock-report, r17 and r17 ECO |
-| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | sign-off, r17 and r17 ECO |
-| hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | make area, r17 and r17 ECO |
-| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | bench, r17 sign-off |
-| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | bench, r17 sign-off |
-| window | 5 to 9 taps | 5 taps | unchanged | r01 |
-| size | about 69,400 cells planned; at most 140,000 synthesized | 71,469 cells | unchanged | sign-off size, r17 |
-| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | floorplan.log and make area, r17 |
-| static IR drop | 3% per rail | 0.12% (1.48 mV) on VDD, 0.10% (1.23 mV) on VSS at 94.2 mW on the workload | 0.12% (1.48 mV) on VDD, 0.10% on VSS at 94.2 mW | sign-off ir, r17 and r17 ECO |
-| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS and antenna pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics, antenna and frozen pass | sign-off, r17 and r17 ECO |
-| RTL match | the final netlist equals the RTL | rtl and equiv pass; 44 of 37,349 compare points rest on 20,000 random cycles | rtl and equiv pass, as the base | sign-off rtl and equiv, r17 and r17 ECO |
-| scan | 8 chains, equal within 2%, every chain shifts | 7 chains of 1,440 and 1 of 1,439, all shift on the routed netlist | 7 chains of 1,440 and 1 of 1,439, all shift | make scan-sim, r17 and r17 ECO |
-| reset | no control output unknown after reset | none unknown | unchanged RTL | make x-check, r17 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; the six survivors are answered in doc/verification.rst | unchanged RTL | sign-off mutants, r17 |
-| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | sign-off coverage, r17 |
-| gate-level simulation | every bench run on both netlists | passes | passes | sign-off gatesim, r17 and r17 ECO |
-| ECO size | at most 4% of the base's instances added, resized or moved | - | 296 of 86,513 (0.34%): 224 added, 72 resized, 0 moved, 0 removed | eco_changes.txt, make eco-count, r17 ECO |
+| target | specification | csi_top | csi_top_eco | csi_top_compact (c04) | source |
+|---|---|---|---|---|---|
+| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | +0.022 ns, flow extraction (c04); sign-off run not ended; c03 missed by 0.072 ns (sign-off) | sign-off slack, r17 and r17 ECO |
+| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | 60 ps: +0.019 ns at fast, flow extraction (c04) | sign-off slack, r17 and r17 ECO |
+| data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | 0.75 ns: 2 pins over, worst 0.773 ns (open) | sign-off electrical; make eco-estimate, r17 |
+| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | not measured on c04 | make clock-report and sign-off clocks, r17 and r17 ECO |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | core_clk 1.879 to 2.174 ns, skew 0.294 ns at the tree stage (c04, estimate) | make clock-report, r17 and r17 ECO |
+| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | worst 0.097 ns, none over (c02 final); not measured on c04 | make clock-report, r17 and r17 ECO |
+| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | sdc, constrained pass at placement (c04 early run); sdc, constrained, clocks pass on c02 | sign-off, r17 and r17 ECO |
+| hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | 1.63% (c04, ECO stage report) | make area, r17 and r17 ECO |
+| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | bench passes (c04 sign-off run), figures not read | bench, r17 sign-off |
+| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | same RTL | bench, r17 sign-off |
+| window | 5 to 9 taps | 5 taps | unchanged | same RTL | r01 |
+| size | about 69,400 cells planned; at most 140,000 synthesized | 71,469 cells | unchanged | 11,474 flops after synthesis, 45 fewer than release 1.0 (c03) | sign-off size, r17 |
+| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | core 2,253.60 x 1,330.56 um, 61.9% at the start; die 3,076,943 um2 (limit 3,080,000) | floorplan.log and make area, r17 |
+| static IR drop | 3% per rail | 0.12% (1.48 mV) on VDD, 0.10% (1.23 mV) on VSS at 94.2 mW on the workload | 0.12% (1.48 mV) on VDD, 0.10% on VSS at 94.2 mW | passes on c03 (sign-off ir); not yet on c04 | sign-off ir, r17 and r17 ECO |
+| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS and antenna pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics, antenna and frozen pass | 0 router markers and antennas pass (c04); LVS passes on c02 and c03; DRC not run to the end | sign-off, r17 and r17 ECO |
+| RTL match | the final netlist equals the RTL | rtl and equiv pass; 44 of 37,349 compare points rest on 20,000 random cycles | rtl and equiv pass, as the base | rtl a full proof, no random cycles (c03); equiv passes (c04) | sign-off rtl and equiv, r17 and r17 ECO |
+| scan | 8 chains, equal within 2%, every chain shifts | 7 chains of 1,440 and 1 of 1,439, all shift on the routed netlist | 7 chains of 1,440 and 1 of 1,439, all shift | 8 chains of 1,449 to 1,450 with the spare flops (c04 placement); all shift on c02 (scan-sim) | make scan-sim, r17 and r17 ECO |
+| reset | no control output unknown after reset | none unknown | unchanged RTL | same RTL | make x-check, r17 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; the six survivors are answered in doc/verification.rst | unchanged RTL | pass on c03 (sign-off) | sign-off mutants, r17 |
+| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | passes (c04 sign-off run) | sign-off coverage, r17 |
+| gate-level simulation | every bench run on both netlists | passes | passes | passes on c03 (sign-off) | sign-off gatesim, r17 and r17 ECO |
+| ECO size | at most 4% of the base's instances added, resized or moved | - | 296 of 86,513 (0.34%): 224 added, 72 resized, 0 moved, 0 removed | - | eco_changes.txt, make eco-count, r17 ECO |
+| spare cells | about 1% of cell area, a group within about 150 um of every register | - | - | 124 groups, 14,174 um2 (1.05% of the other cells), worst register 135.8 um (c04 placement) | floorplan check, c04 |
 
 ## Open items
 
-The first is listed in signoff/pending (an own check's row, by name).
+The rows are listed in tb/pending (the list beside the locked testbench; an own check's row by name).
 
 - Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
 - The `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note).
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
+
+- csi_top_compact, data transition: run c04 left two pins over 0.75 ns (0.773 ns), both on a buffer that the post-route ECO stage's setup repair added on a branch input path, and its next round did not repair it (tb/pending). The cause is not found yet.
+- csi_top_compact: the sign-off command's whole run, the own checks (scan shift, reset, clock targets, hold-buffer area) and the hand-off views have not been run to the end on c04, so release 1.1 is not recorded.
+- csi_top_compact: the own clock check on a clock-tree database estimates unrouted wires with the platform's generic RC, not the flow's fitted figures, and read 55 pairs over 0.1 ns on c02's tree where the routed database had none (runs/c02_first_layout.rst).
 
 ## Use
 
@@ -59,20 +70,22 @@ Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command that CI runs: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, then for the base and the derivative side by side the flow to placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make final` | the base's flow into build/csi_top/, each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
 | `make eco` | the ECO revision: eco/eco.tcl on build/csi_top/final.odb with the base's constraints patched by eco/constraints.patch, into build/csi_top_eco/ |
 | `make signoff` | both revisions from the same build: once the base's final.gds is written, two chains side by side: the whole `signoff run` on the base (every check, both modes, on SIGNOFF_JOBS cores), `make own-checks` and `make views`; and `make eco` (THREADS), `make signoff-eco` (the command with the ECO's own limits, then `make eco-checks`) and `make views-eco`. It exits non-zero if any of them fails |
 | `make own-checks` | the targets the command does not measure, on the base's final database: scan shift through every chain (`scan-sim`), the four-state reset check (`x-check`), clock insertion, skew, transition and back-to-back pairs (`clock-report`), hold-buffer area and utilization (`area`), the ECO estimate (`eco-estimate`), and each check's self-test on a spoiled input (`checks-selftest`) |
 | `make eco-checks` | scan shift, the clock targets and hold-buffer area on the ECO revision, and its changed-instance count against 4% of the base's instances (`eco-count`, with `eco-count-selftest`) |
 | `make views`, `make views-eco`, `make views-selftest` | the hand-off views of each revision (GDS, netlists, LEF abstract, Liberty and SPEF at slow and fast, SDC per mode), each checked against what it was made from; the self-test spoils each view and must see its check fail |
-| `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database |
+| `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database, with the level's own targets (`LEVEL=csi_top_compact` for the derivative) |
+| `make compact`, `make signoff-compact` | the derivative: the same stage scripts with its settings (mk/levels.mk) into build/csi_top_compact/, then the spare list; `signoff-compact` adds the whole `signoff run` with signoff/csi_top_compact.toml, the own checks (`compact-checks`: scan shift, reset check, clock targets, hold-buffer area) and the views (`views-compact`) |
+| `make LEVEL=csi_top_compact place` (or any stage) | one stage of the derivative |
 
 Give `BUILD=build/NAME` to keep a run apart. The ECO revision of a base in another folder runs with `ECO_BASE=build/NAME ECO_BUILD=build/NAME_eco` and a BUILD other than the base's, so that make takes the base's database as an input and does not rebuild it. build/ is not part of the repository; make rebuilds every result from committed files.
 
 ## Documents
 
-- runs/release_1.0.rst: the release run, its commits and verdicts; runs/runs.rst: every deciding run.
+- runs/release_1.1.rst and runs/release_1.0.rst: the release runs, their commits and verdicts; runs/runs.rst: every deciding run.
 - doc/plan.rst: the specification, with the number formats, sequencing, latency, memories, floorplan, clocking and the clock tree.
 - doc/interface.rst: ports, registers, AHB-Lite behaviour, resets and what happens when requests meet.
 - doc/integration.rst: what the chip must provide and what it can rely on, for both revisions.
