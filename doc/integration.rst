@@ -562,4 +562,4 @@ csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip
 - Supplies. The TopMetal1 straps keep their width (2.2 um), pitch (75.6 um for each rail) and first positions (VSS at x 22.58 um, VDD at 60.38 um), and the last is VDD at x 2,252.78 um. Metal5 straps over the SRAMs are the base's.
 - Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. At the clock tree stage of run c04 (placement estimates, slow) ``core_clk`` reaches its sinks between 1.879 and 2.174 ns (skew 0.294 ns). On the final database of run c02, the own clock check at fast read 0.766 to 0.922 ns for ``core_clk`` and 0.815 to 0.832 ns for ``fab_clk``, with every back-to-back register pair within 0.097 ns. c04's final database has not been through the clock check, and the chip must read the insertion at the pins from the derivative's own timing models, which are not written yet. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival.
 - Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of run c04). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
-- Timing. In run c04 the flow's own extraction meets setup at slow (+0.022 ns) and hold at 60 ps of uncertainty at fast (+0.019 ns), and two data pins are over the 0.75 ns transition limit (0.773 ns, open). The sign-off command's run on c04 had not ended. The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the address registers of the branch 0 SRAMs are the worst setup paths of the derivative too.
+- Timing. In run c04 the flow's own extraction reads setup at slow at +0.022 ns and hold at 60 ps of uncertainty at fast (+0.019 ns), and two data pins are over the 0.75 ns transition limit (0.773 ns, open). The sign-off command's run on c04 reads setup 0.029 ns short at the same two registers, because of their slow input edge (open). The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the address registers of the branch 0 SRAMs are the worst setup paths of the derivative too.

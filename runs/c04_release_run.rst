@@ -53,7 +53,16 @@ Sign-off command
 ----------------
 
 The whole run was started on c04's final database. When this record was written it had
-passed design, size, bench, placement, structure, antenna, crossings, coverage, grid and
-equiv, and the rest had not ended. The own checks and the views of c04 were not run.
+passed design, size, bench, placement, structure, antenna, crossings, coverage, grid,
+equiv, parasitics and corners, and failed two checks on the same two pins::
+
+    FAIL  electrical   17 of 19 items passed, 232 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst g_branch[0].u_hist.macro_read$_DFF_PN0_/D 0.7733 ns (at most 0.75), g_branch[1].u_hist.macro_read$_DFF_PN0_/D 0.7697 ns (at most 0.75)
+    FAIL  slack        41 of 42 items passed, 243 s
+            fail setup/func/slow_1p08V_125C: -0.029051 ns (at least 0), br_index[10] to g_branch[1].u_hist.macro_read$_DFF_PN0_/D; 2 of 24277 endpoints miss, by 0.05595 ns in all
+
+The setup miss follows from the transition: the slow input edge raises the flops' setup
+time, which the flow's extraction (+0.022 ns) did not show at that size. Both stand in
+tb/pending. The remaining checks, the own checks and the views of c04 had not ended.
 
 .. image:: img/c04_final.png

@@ -271,12 +271,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
    * - c04
      - derivative's release run: clean clone of c03 at commit 2ea6b1b with the ECO stage of b961f19 (runs/c04_release_run.rst)
      - GDS; sign-off command started, not ended
-     - +0.022 (flow)
-     - 0
+     - -0.029 (sign-off; +0.022 flow)
+     - -0.056
      - +0.019 at 60 ps (flow)
      - 0
      - 0 router markers, antennas pass
-     - 2 pins over 0.75 ns (0.773 ns, open); floorplan, scan and spare checks pass; 1.63% hold buffers
+     - 2 pins over 0.75 ns (0.773 ns) and setup short at the same 2 registers (open); floorplan, scan and spare checks pass; 1.63% hold buffers
    * - 1.0 rebuild
      - release 1.0's two revisions rebuilt from a clean clone with the current flow (runs/release_1.0_rebuild.rst)
      - GDS of both revisions

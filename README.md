@@ -12,7 +12,7 @@ Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outli
 
 ## Status
 
-**Release 1.1 is not released yet.** The derivative csi_top_compact is built by `make signoff-compact` from committed files, and its release run (run c04, runs/c04_release_run.rst, from a clean clone) reached GDS: setup met at slow (+0.022 ns on the flow's extraction), hold met at 60 ps (+0.019 ns at fast), no router marker or antenna, 1.63% hold buffers, every floorplan, scan-chain and spare-cell check passed, but two data pins at 0.773 and 0.770 ns over the 0.75 ns transition limit (open, tb/pending). The sign-off command's run on c04 had passed design, size, bench, placement, structure, antenna, crossings, coverage, grid and equiv when this was written; the rest, the own checks and the views of c04 have not been run to the end. The earlier run c02 (release 1.0's netlist, runs/c02_first_layout.rst) passed the command's timing, clocks, electrical, equiv, structure, LVS, antenna and rtl checks with the spare cells, and met the back-to-back pair target (worst 0.097 ns at fast). The derivative's own synthesis makes the rtl check a full proof (run c03). Release 1.0 still builds: a clean clone rebuilt both of its revisions with the current flow to the same final databases, bit for bit (runs/release_1.0_rebuild.rst).
+**Release 1.1 is not released yet.** The derivative csi_top_compact is built by `make signoff-compact` from committed files, and its release run (run c04, runs/c04_release_run.rst, from a clean clone) reached GDS: hold met at 60 ps (+0.019 ns at fast), no router marker or antenna, 1.63% hold buffers, every floorplan, scan-chain and spare-cell check passed, but two data pins at 0.773 and 0.770 ns over the 0.75 ns transition limit, and setup at slow short by 0.029 ns at the same two registers in the sign-off command's run (the flow's own extraction read +0.022 ns). Both are open in tb/pending. That run had also passed design, size, bench, placement, structure, antenna, crossings, coverage, grid, equiv, parasitics and corners when this was written; the rest, the own checks and the views of c04 have not been run to the end. The earlier run c02 (release 1.0's netlist, runs/c02_first_layout.rst) passed the command's timing, clocks, electrical, equiv, structure, LVS, antenna and rtl checks with the spare cells, and met the back-to-back pair target (worst 0.097 ns at fast). The derivative's own synthesis makes the rtl check a full proof (run c03). Release 1.0 still builds: a clean clone rebuilt both of its revisions with the current flow to the same final databases, bit for bit (runs/release_1.0_rebuild.rst).
 
 **Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
@@ -27,7 +27,7 @@ Each figure names the run that made it. Runs are listed in runs/runs.rst, each w
 
 | target | specification | csi_top | csi_top_eco | csi_top_compact (c04) | source |
 |---|---|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | +0.022 ns, flow extraction (c04); sign-off run not ended; c03 missed by 0.072 ns (sign-off) | sign-off slack, r17 and r17 ECO |
+| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | -0.029 ns at 2 endpoints (c04 sign-off, open; flow extraction +0.022 ns); c03 -0.072 ns | sign-off slack, r17 and r17 ECO |
 | hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | 60 ps: +0.019 ns at fast, flow extraction (c04) | sign-off slack, r17 and r17 ECO |
 | data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | 0.75 ns: 2 pins over, worst 0.773 ns (open) | sign-off electrical; make eco-estimate, r17 |
 | clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | not measured on c04 | make clock-report and sign-off clocks, r17 and r17 ECO |
@@ -60,7 +60,7 @@ The rows are listed in tb/pending (the list beside the locked testbench; an own 
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
 
-- csi_top_compact, data transition: run c04 left two pins over 0.75 ns (0.773 ns), both on a buffer that the post-route ECO stage's setup repair added on a branch input path, and its next round did not repair it (tb/pending). The cause is not found yet.
+- csi_top_compact, data transition and setup: run c04 left two pins over 0.75 ns (0.773 ns), both on a buffer that the post-route ECO stage's setup repair added on a branch input path, and its next round did not repair it. The slow edges raise the two flops' setup time, and setup misses there by 0.029 ns at slow in the sign-off command's run (both in tb/pending). The cause of the missed repair is not found yet.
 - csi_top_compact: the sign-off command's whole run, the own checks (scan shift, reset, clock targets, hold-buffer area) and the hand-off views have not been run to the end on c04, so release 1.1 is not recorded.
 - csi_top_compact: the own clock check on a clock-tree database estimates unrouted wires with the platform's generic RC, not the flow's fitted figures, and read 55 pairs over 0.1 ns on c02's tree where the routed database had none (runs/c02_first_layout.rst).
 
