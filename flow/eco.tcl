@@ -111,6 +111,76 @@ proc diode_fanout_nets {} {
   return $nets
 }
 
+proc nearest_point {points xy} {
+  lassign $xy x y
+  set best {}
+  foreach point [dict keys $points] {
+    set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {![llength $best] || $d < [lindex $best 1]} { set best [list $point $d] }
+  }
+  return [lindex $best 0]
+}
+
+# The point half way along a net's routed wire from its driver to the farthest of the
+# given load pins, in database units, or {} where the wire does not join them. The wire
+# is read as a graph of its points, layers merged, and each pin joins the nearest point.
+proc route_midpoint {net driver loads} {
+  set adj {}
+  set prev {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set prev {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {![dict exists $adj $point]} { dict set adj $point {} }
+      if {[llength $prev] && $point ne $prev} {
+        dict lappend adj $prev $point
+        dict lappend adj $point $prev
+      }
+      set prev $point
+    }
+  }
+  if {![dict size $adj]} { return {} }
+  # Shortest paths along the wire from the driver (Dijkstra).
+  set source [nearest_point $adj $driver]
+  set dist [dict create $source 0]
+  set from [dict create $source {}]
+  set open [list $source]
+  set done {}
+  while {[llength $open]} {
+    set u [lindex [lsort -integer -index 1 [lmap point $open { list $point [dict get $dist $point] }]] 0 0]
+    set open [lsearch -all -inline -exact -not $open $u]
+    dict set done $u 1
+    foreach v [dict get $adj $u] {
+      if {[dict exists $done $v]} continue
+      set d [expr {[dict get $dist $u] + abs([lindex $u 0] - [lindex $v 0]) + abs([lindex $u 1] - [lindex $v 1])}]
+      if {![dict exists $dist $v] || $d < [dict get $dist $v]} {
+        if {![dict exists $dist $v]} { lappend open $v }
+        dict set dist $v $d
+        dict set from $v $u
+      }
+    }
+  }
+  set far {}
+  foreach load $loads {
+    set point [nearest_point $adj $load]
+    if {![dict exists $dist $point]} { return {} }
+    if {![llength $far] || [dict get $dist $point] > [dict get $dist $far]} { set far $point }
+  }
+  # Back from the farthest load to half its distance.
+  if {[dict get $dist $far] == 0} { return $far }
+  set half [expr {[dict get $dist $far] / 2.0}]
+  set v $far
+  while {[dict get $dist [set u [dict get $from $v]]] > $half} { set v $u }
+  set f [expr {($half - [dict get $dist $u]) / double(max(1, [dict get $dist $v] - [dict get $dist $u]))}]
+  return [list [expr {round([lindex $u 0] + $f * ([lindex $v 0] - [lindex $u 0]))}] \
+    [expr {round([lindex $u 1] + $f * ([lindex $v 1] - [lindex $u 1]))}]]
+}
+
 # BEFORE
 # The global routes are read back from the guides, so that repairs can estimate the nets
 # that they change. The extracted parasitics are then read over them.
@@ -136,8 +206,10 @@ puts "eco: [llength $unruled] nets taken off their non-default rule"
 # Each round repairs on the extracted wires of the last, keeps every unchanged cell
 # where it is, and routes again only the nets whose pins or cells changed. Estimates
 # stand in for the wires of changed nets until the round is extracted, so a second
-# round repairs what the extraction of the first still shows.
-set rounds 2
+# round repairs what the extraction of the first still shows. A round follows only while
+# the last one's extraction still misses a target; the base met them all after one.
+set rounds 3
+set splits 0
 set macro_outputs 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set cells [cell_record]
@@ -170,6 +242,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set short [hold_endpoints $hold_margin]
   puts "eco: round $round, [llength $short] hold endpoints below $hold_margin ns on the extracted wires"
 
+  # Pins over their limit on the extracted wires, before this round's repairs.
+  set start_over [violators]
+
   set held [diode_fanout_nets]
   if {[llength $held]} { set_dont_touch $held }
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -195,11 +270,61 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Legalize new and resized cells
 
+  # Nets left over their transition limit
+  # repair_design finds a net on the slews of its extracted wires, but rebuffers it on a
+  # Steiner estimate of them, and leaves it as it is where that estimate is within the
+  # limit. The derivative's first round (run c04) buffered a branch input net whose four
+  # loads, the macro_read registers of the branches, lie 900 um apart; routed, the new
+  # buffer's net (wire31822, sg13g2_buf_8) came to 426 fF and 0.774 ns at its two far
+  # loads, where the next round's estimate read 255 fF and 0.438 ns and left it: the
+  # Steiner tree runs 1,091 um straight across the column of history SRAMs, and the routed
+  # wire 2,148 um round it. A load pin that is over the limit on the extracted wires at
+  # the start of a round and still is after its repairs gets a repeater, one for each
+  # net, half way along the routed wire from the driver to the farthest such load, placed
+  # with the other new cells; the next round checks it on its extracted wires.
+  set over [violators]
+  set long {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {![dict exists $over $pin] || ![dict exists $start_over $pin]} continue
+      dict lappend long [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {name loads} $long {
+    set net [$block findNet $name]
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getAvgXY] } }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver [list 1 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $driver]} { error "eco: net $name has no driver to place a repeater from" }
+    set at [route_midpoint $net [lrange $driver 1 2] [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]]
+    if {![llength $at]} { error "eco: the routed wire of $name does not join its driver to its loads" }
+    lassign $at x y
+    set split eco_split_[incr splits]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $split]
+    set split_net [odb::dbNet_create $block ${split}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: round $round, $split for [llength $loads] loads of $name over the transition limit,\
+      at [format {%.1f %.1f} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] um"
+  }
+
   # Macro outputs
   # repair_design leaves a macro output over its capacitance limit when its loads lie
   # far from the pin (persistence b1 A_DOUT in r09, 70 fF against 64 after one round),
   # so such a net gets a buffer beside the pin, placed with the other new cells.
-  set over [violators]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
