@@ -17,7 +17,7 @@ RTL_FILES := $(call design,files)
 RTL_INCLUDES := $(call design,inc)
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS $(LEVEL_VARS)
+export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS $(LEVEL_VARS) $(ECO_VARS)
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
@@ -79,7 +79,7 @@ $(BUILD)/route.sum: $(BUILD)/groute.odb FORCE
 	$(call digest,flow/route.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/groute.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
-	$(call digest,flow/eco.tcl flow/hold_fix.tcl flow/antenna_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/route.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES),$(LEVEL_SETTINGS))
+	$(call digest,flow/eco.tcl flow/hold_fix.tcl flow/antenna_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/route.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES),$(LEVEL_SETTINGS) $(ECO_SETTINGS))
 
 $(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
 	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))

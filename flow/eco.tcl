@@ -7,6 +7,19 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# PORT BUDGETS
+# The SDC sets the input and output budgets against the registers' mean clock arrival,
+# which it reads when it is read. Read above, before any parasitics, the arrival is that
+# of a tree without wire loads. The sign-off command reads the SDC on the extracted
+# wires, and the derivative's branch input paths read 0.051 ns worse there than in this
+# stage (run c05: -0.010 ns against +0.041 ns; the same SDC read again on the stage's own
+# extraction gave -0.010 ns). With ECO_PORT_BUDGETS=extracted (the derivative) the SDC
+# is read again on each extraction, before the round's start is judged. The base keeps
+# its released stage, which reads it once.
+proc read_budgets {} {
+  if {[setting ECO_PORT_BUDGETS released] eq "extracted"} { read_constraints $::func_sdc }
+}
 source flow/routing_layers.tcl
 source flow/hold_fix.tcl
 source flow/antenna_fix.tcl
@@ -186,6 +199,7 @@ proc route_midpoint {net driver loads} {
 # that they change. The extracted parasitics are then read over them.
 estimate_parasitics -global_routing
 read_extracted eco_before
+read_budgets
 report_corners before
 set original [cell_record]
 
@@ -418,6 +432,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco: round $round routed at [minutes] min"
 
   read_extracted eco_round$round
+  read_budgets
   report_corners "after round $round"
   report_check_types -max_slew -max_capacitance -violators -digits 3
   set scenes [list [sta::find_scene slow] [sta::find_scene fast]]

@@ -5,6 +5,7 @@
 ifeq ($(LEVEL),csi_top)
 BUILD ?= build/csi_top
 LEVEL_VARS :=
+ECO_VARS :=
 PLACE_START := pdn
 FUNC_SDC_FILES := constraints/func.sdc
 SHIFT_SDC_FILES := constraints/shift.sdc
@@ -18,9 +19,15 @@ PLACE_START := spares
 PLACE_DENSITY ?= 0.72
 SPARE_PITCH ?= 135.0
 LEVEL_VARS := SYNTH_LATE_FLOPS FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE_DENSITY SPARE_PITCH
+# The post-route ECO stage reads the port budgets again on each round's extracted wires
+# (flow/eco.tcl, PORT BUDGETS). A setting of that stage alone, it counts only in its
+# digest.
+ECO_PORT_BUDGETS := extracted
+ECO_VARS := ECO_PORT_BUDGETS
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
 else
 $(error unknown LEVEL $(LEVEL): csi_top or csi_top_compact)
 endif
 LEVEL_SETTINGS := $(foreach name,$(LEVEL_VARS),$(name)=$($(name)))
+ECO_SETTINGS := $(foreach name,$(ECO_VARS),$(name)=$($(name)))
