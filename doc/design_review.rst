@@ -1,7 +1,7 @@
 csi_top design review
 =====================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it. Each worked concrete cases through the plan and reported only faults they could show. A second reading of the plan added four cases (C1 to C4). The plan was fixed as the table says, and doc/plan.rst is the fixed version. Because the specification then changed the architecture (every error restarts the warm-up, and a clearing rule decides which carriers are trusted), it was reviewed again in the same way, by a reviewer who had only the requirements and the specification. Those findings are rows S1 to S9 (serious) and M1 to M12 (minor). Bench runs are the ``+test=`` runs of tb/csi_tb.sv. Flow runs are recorded in runs/.
+The plan was read against the requirements before design work started, apart from its writing. Each reading worked concrete cases through the plan and kept only faults that a case could show. A second reading of the plan added four cases (C1 to C4). The plan was fixed as the table says, and doc/plan.rst is the fixed version. Because the specification then changed the architecture (every error restarts the warm-up, and a clearing rule decides which carriers are trusted), it was read again in the same way, with only the requirements and the specification. Those findings are rows S1 to S9 (serious) and M1 to M12 (minor). Bench runs are the ``+test=`` runs of tb/csi_tb.sv. Flow runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ The plan was reviewed against the requirements before design work started, by re
 Derivative csi_top_compact
 --------------------------
 
-The derivative (plan, Derivative csi_top_compact) was reviewed the same way, by a reviewer with the requirements, the plan and the released design's scripts and run records, hunting faults against the budgets and at the limits. The outline, die, pin pitch, hold-buffer share, spare-cell area, clock and IR drop were recomputed and found consistent. Four faults were shown, and the plan was changed as the table says.
+The derivative (plan, Derivative csi_top_compact) was read the same way, against the requirements, the plan and the released design's scripts and run records, for faults against the budgets and at the limits. The outline, die, pin pitch, hold-buffer share, spare-cell area, clock and IR drop were recomputed and found consistent. Four faults were found in the plan (R14 to R17), and the plan was changed as the table says. Two more, in the shared post-route ECO stage, were found by the derivative's layout runs (R18, R19).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,13 @@ The derivative (plan, Derivative csi_top_compact) was reviewed the same way, by 
      - serious
      - The derivative is a level of its own. 53% and the frozen outline stay the targets of csi_top and csi_top_eco, and the floorplan check takes its targets per level.
      - CI floorplan check on the base's placement (53%) and on the derivative's (62%)
+   * - R18
+     - The post-route ECO stage finds a net on the slews of its extracted wires, but repair_design rebuffers it on a Steiner estimate. Where the routed wire detours round an SRAM column, the estimate is within the limit and the net is left: in run c04, wire31822 drove 426 fF over 2,148 um of routed wire (255 fF and 1,091 um estimated) and two macro_read registers saw 0.773 ns against 0.75 ns.
+     - serious
+     - A load pin still over its limit on the extracted wires after a round's repairs gets a repeater half way along the routed wire to its farthest such load, and a further round checks it (at most three rounds). The base, clean after its first round, is unchanged.
+     - run c05 (no pin over 0.75 ns, the command's electrical check passes); release 1.0 rebuilt with the same stage to the same databases (runs/release_1.0_rebuild.rst)
+   * - R19
+     - The ECO stage read the SDC before any parasitics, so the input budgets, which the SDC sets against the registers' mean clock arrival, came from a tree without wire loads. The derivative's branch input paths read 0.051 ns better in the stage than in the sign-off command (c04 and c05), and the stage stopped at +0.041 ns where the command read -0.010 ns.
+     - serious
+     - For the derivative the stage reads the SDC again on each extraction (ECO_PORT_BUDGETS=extracted), so that each round judges setup as the command does. The base keeps its released stage, whose sign-off passed with +0.135 ns.
+     - run c05 (the same SDC read again on the stage's extraction gave the command's -0.010 ns); release run c06

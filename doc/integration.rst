@@ -433,7 +433,7 @@ The table gives, for each input that meets logic, the largest setup over its bit
      - 0.61
      - 0.60
 
-We found these inputs by following every input's fan-out to its first sequential cell in the synthesized netlist of release 1.0 and in the final netlists of both revisions, and the three agree. The derivative csi_top_compact (release 1.1) is built from the same RTL in a smaller outline, so the same inputs meet the same logic. Its setup and hold must be taken from its own timing models, and none of the figures above apply to it.
+We found these inputs by following every input's fan-out to its first sequential cell in the synthesized netlist of release 1.0 and in the final netlists of both revisions, and the three agree. The derivative csi_top_compact (release 1.1) is built from the same RTL in a smaller outline, so the same inputs meet logic in its RTL; its netlists were not traced input by input as above, and its worst setup path (br_index[10], run c06) and the sideband's setup in its timing models agree with that. Its setup and hold must be taken from its own timing models, and none of the figures above apply to it; its ranges are in the derivative's section below.
 
 Resets
 ------
@@ -481,7 +481,7 @@ Derivative csi_top_compact
 csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip floorplan that gives it less area. Ports, pin sides, layers, clocks, modes, resets, the register map and everything seen at the ports are release 1.0's, so the neighbours, resets and test sections above hold for it unchanged. It is signed off at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), like csi_top_eco. The chip must take its own views, written by ``make views-compact`` into build/csi_top_compact/views-handoff/ and checked as the base's are. What differs from release 1.0:
 
 - Outline. The core is 2,253.60 x 1,330.56 um inside a die of 2,273.76 x 1,353.24 um (3,076,943 um2, against 3,399,921 um2). The margins from core to die edge are the base's (10.08 um west and east, 11.34 um north and south).
-- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c04), spare flops included.
+- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c06, the release database), spare flops included, and all shift on the routed netlist.
 - Pins. Every pin keeps its side, layer, order and pitch, and moves with the outline. The table is printed from the final database by scripts/pin_map.tcl (centres from the die's lower-left corner).
 
 .. list-table::
@@ -560,6 +560,59 @@ csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip
      - 2.10
 
 - Supplies. The TopMetal1 straps keep their width (2.2 um), pitch (75.6 um for each rail) and first positions (VSS at x 22.58 um, VDD at 60.38 um), and the last is VDD at x 2,252.78 um. Metal5 straps over the SRAMs are the base's.
-- Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. At the clock tree stage of run c04 (placement estimates, slow) ``core_clk`` reaches its sinks between 1.879 and 2.174 ns (skew 0.294 ns). On the final database of run c02, the own clock check at fast read 0.766 to 0.922 ns for ``core_clk`` and 0.815 to 0.832 ns for ``fab_clk``, with every back-to-back register pair within 0.097 ns. c04's final database has not been through the clock check, and the chip must read the insertion at the pins from the derivative's own timing models, which are not written yet. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival.
-- Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of run c04). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
-- Timing. In run c04 the flow's own extraction reads setup at slow at +0.022 ns and hold at 60 ps of uncertainty at fast (+0.019 ns), and two data pins are over the 0.75 ns transition limit (0.773 ns, open). The sign-off command's run on c04 reads setup 0.029 ns short at the same two registers, because of their slow input edge (open). The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the address registers of the branch 0 SRAMs are the worst setup paths of the derivative too.
+- Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. On the release database (run c06, the own clock check on the sign-off command's parasitics) ``core_clk`` reaches its 11,472 sinks between 1.698 and 2.236 ns at slow (skew 0.539 ns) and between 0.748 and 0.924 ns at fast (skew 0.176 ns), and ``fab_clk`` its 135 sinks between 1.985 and 2.098 ns at slow (skew 0.113 ns) and 0.822 to 0.870 ns at fast. The worst clock pin has a 0.098 ns edge at slow. The sign-off command's mean register arrivals, which the port budgets follow, are 1.866 ns (``core_clk``) and 1.925 ns (``fab_clk``) at slow and 0.796 and 0.797 ns at fast, against the base's 1.790 and 1.866 ns, and 0.766 and 0.779 ns. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival, and read the insertion at the clock pins from the derivative's own timing models (below).
+- Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of run c06). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
+- Timing. The sign-off command's run on the release database (c06) reads setup at slow at +0.099 ns and hold at 60 ps of uncertainty at +0.012 ns at fast, in func and shift, with no pin over the 0.75 ns transition limit. The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the registers beside the branch 0 SRAMs are the worst setup paths of the derivative too: from ``br_index[10]`` through an xor2, a nor3, an and4, two nand2, an inverter and an o21ai, with repeaters, to ``g_branch[0].u_hist.macro_read`` beside the history SRAM of branch 0, at +0.099 ns.
+- Timing models. The derivative's models (csi_top_slow.lib and csi_top_fast.lib in build/csi_top_compact/views-handoff/, each corner written in a session of its own and checked) give, by scripts/views/port_timing.py on run c06, as ranges over each group's pins of the worse of rise and fall, counted from the clock pin:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 10 22 22 16
+
+     * - group
+       - corner
+       - setup (ns)
+       - hold (ns)
+       - clock to output at 10 fF (ns)
+     * - branch data
+       - slow
+       - -1.24 to -0.42
+       - 0.54 to 1.34
+       -
+     * - branch sideband
+       - slow
+       - 2.43 to 2.69
+       - 0.47 to 1.17
+       -
+     * - ``ahb_*`` inputs, ``fab_rst_n``
+       - slow
+       - -1.33 to -0.22
+       - 0.76 to 1.44
+       -
+     * - ``csi_*``, ``ahb_*`` outputs, ``bist_done``, ``bist_fail``
+       - slow
+       -
+       -
+       - 2.19 to 2.79, 2.32 to 2.52, 2.91 to 3.07
+     * - branch data
+       - fast
+       - -0.56 to -0.25
+       - 0.29 to 0.60
+       -
+     * - branch sideband
+       - fast
+       - 1.03 to 1.14
+       - 0.16 to 0.53
+       -
+     * - ``ahb_*`` inputs, ``fab_rst_n``
+       - fast
+       - -0.57 to -0.15
+       - 0.33 to 0.60
+       -
+     * - ``csi_*``, ``ahb_*`` outputs, ``bist_done``, ``bist_fail``
+       - fast
+       -
+       -
+       - 0.95 to 1.13, 0.96 to 1.02, 1.19 to 1.24
+
+  The clock-tree arcs of the models put ``core_clk`` at 1.53 to 2.04 ns and ``fab_clk`` at 1.79 to 1.90 ns at slow, and 0.68 to 0.85 ns and 0.75 to 0.79 ns at fast. The sideband needs up to 2.69 ns of setup at the pin at slow (release 1.0: 2.73 ns), about 3 ns more than the branch data, because it meets the sequencer's decode before its first register (Inputs that meet logic).

@@ -174,7 +174,7 @@ tb/csi_tb.sv has seven runs: one for each case (``+test=workload``, ``modes``, `
 Surviving mutants
 -----------------
 
-The mutant draw of the sign-off command leaves these survivors (the same six in r16 and r17). Each was compared with the RTL and the specification by reasoning, set out below, and no port can see any of them, so no test can kill them. The bars allow for them.
+The mutant draw of the sign-off command leaves these survivors (the same six in r16 and r17, and in the derivative's release run c06, as its mutants 13, 24, 29, 32, 98 and 102). Each was compared with the RTL and the specification by reasoning, set out below, and no port can see any of them, so no test can kill them. The bars allow for them.
 
 .. list-table::
    :header-rows: 1

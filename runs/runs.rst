@@ -277,6 +277,24 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - 0 router markers, antennas pass
      - 2 pins over 0.75 ns (0.773 ns) and setup short at the same 2 registers (open); floorplan, scan and spare checks pass; 1.63% hold buffers
+   * - c05
+     - derivative rebuilt on a new machine from a clean clone; ECO stage with the repeater on nets left over their transition limit (runs/c05_transition_repair.rst)
+     - GDS; sign-off command stopped after 20 checks
+     - -0.010 (sign-off; +0.041 flow)
+     - -0.018
+     - +0.012 at 60 ps (flow)
+     - 0
+     - 0 router markers, antennas, electrical, equiv pass
+     - no pin over 0.75 ns; the ECO stage read the port budgets before any parasitics, 0.051 ns better than the command
+   * - c06
+     - derivative's release run: c05's clone at commit e7e1e94 (ECO stage reads the port budgets on each extraction), make signoff-compact (runs/c06_release_run.rst)
+     - GDS, sign-off command, own checks, views
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - every check passes but record (no row yet); with --record SIGNOFF PASS
+     - 2 back-to-back pairs at 0.103 ns (open); 1.61% hold buffers; rtl a full proof
    * - 1.0 rebuild
      - release 1.0's two revisions rebuilt from a clean clone with the current flow (runs/release_1.0_rebuild.rst)
      - GDS of both revisions
@@ -286,3 +304,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - -
      - route.odb, final.odb, final.def and the ECO revision's final.odb and change list equal release 1.0's (SHA-256)
+   * - 1.0 rebuild at 1.1
+     - release 1.0's base rebuilt on a new machine from a clean clone, then its ECO stage rerun with release 1.1's, and the ECO revision built (runs/release_1.0_rebuild.rst)
+     - GDS of both revisions
+     - +0.072 (flow)
+     - -
+     - +0.005 (flow)
+     - 0
+     - -
+     - place, route, eco and final databases, final.def and the ECO revision's final.odb and change list equal release 1.0's (SHA-256)

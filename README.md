@@ -4,15 +4,15 @@ csi_top is the pilot interference estimator and CSI weighting unit of a four-bra
 
 Release 1.0 has two revisions. csi_top, the base, goes to engineering samples. csi_top_eco, the production stepping, is a hold and transition ECO on the base's routed database: hold uncertainty 60 ps in place of 40 ps and data transition at most 0.75 ns in place of 1.0 ns, with the clock tree, SRAMs, pins and outline kept.
 
-Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outline for a chip floorplan that gives the block less area, a core of 2,253.60 x 1,330.56 um at 62% start utilization inside a die of 3,076,943 um2 (9.5% under the base's 3,399,921 um2). It is to be signed off directly at the production stepping's limits, and it carries 124 spare groups for a later metal-only change.
+Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outline for a chip floorplan that gives the block less area, a core of 2,253.60 x 1,330.56 um at 62% start utilization inside a die of 2,273.76 x 1,353.24 um, 3,076,943 um2 (9.5% under the base's 3,399,921 um2; limit 3,080,000 um2). It is signed off directly at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), and it carries 124 spare groups for a later metal-only change.
 
 ![csi_top routed (r17, the databases of release 1.0): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r17_final.png)
 
-![csi_top_compact routed (run c04, the derivative's release run, not signed off), colours as above](runs/img/c04_final.png)
+![csi_top_compact routed (run c06, the database of release 1.1), colours as above](runs/img/c06_final.png)
 
 ## Status
 
-**Release 1.1 is not released yet.** The derivative csi_top_compact is built by `make signoff-compact` from committed files, and its release run (run c04, runs/c04_release_run.rst, from a clean clone) reached GDS: hold met at 60 ps (+0.019 ns at fast), no router marker or antenna, 1.63% hold buffers, every floorplan, scan-chain and spare-cell check passed, but two data pins at 0.773 and 0.770 ns over the 0.75 ns transition limit, and setup at slow short by 0.029 ns at the same two registers in the sign-off command's run (the flow's own extraction read +0.022 ns). Both are open in tb/pending. That run had also passed design, size, bench, placement, structure, antenna, crossings, coverage, grid, equiv, parasitics and corners when this was written; the rest, the own checks and the views of c04 have not been run to the end. The earlier run c02 (release 1.0's netlist, runs/c02_first_layout.rst) passed the command's timing, clocks, electrical, equiv, structure, LVS, antenna and rtl checks with the spare cells, and met the back-to-back pair target (worst 0.097 ns at fast). The derivative's own synthesis makes the rtl check a full proof (run c03). Release 1.0 still builds: a clean clone rebuilt both of its revisions with the current flow to the same final databases, bit for bit (runs/release_1.0_rebuild.rst).
+**Release 1.1 is recorded in runs/release_1.1.rst with its commit** (the commit that adds that record; its build, sign-off and check inputs are those of commit e7e1e94, on which the release run was made). Its database is that of run c06 (runs/c06_release_run.rst): `make signoff-compact` in a clean clone built on a new machine from an empty build folder. The sign-off command passed every check on it but `record`, which needs the derivative's row in runs/signoff.csv; the command's run with `--record` on the same database gives **SIGNOFF PASS for csi_top_compact**, and that row is committed. Setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof. Of the project's own checks, scan shift, the reset check, the clock targets at slow and the hold-buffer area pass; 2 of 4,663 back-to-back register pairs are 3 ps over 0.1 ns at fast (the tree's open item, tb/pending). Every hand-off view of the derivative passes its check. Release 1.0 still builds: on the new machine a clean clone rebuilt both revisions to release 1.0's databases bit for bit, and the ECO stage of release 1.1 gives the base's the same SHA-256 (runs/release_1.0_rebuild.rst).
 
 **Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
@@ -23,45 +23,46 @@ The RTL is frozen since commit 56a2256, with the outline: a core of 2,304.00 x 1
 
 ## Targets
 
-Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The derivative's figures come from its release run c04.
+Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The derivative's figures come from its release run c06 (the sign-off command's run, make compact-checks and the ECO stage's report), except where a cell names another run.
 
-| target | specification | csi_top | csi_top_eco | csi_top_compact (c04) | source |
+| target | specification | csi_top | csi_top_eco | csi_top_compact (c06) | source |
 |---|---|---|---|---|---|
-| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | -0.029 ns at 2 endpoints (c04 sign-off, open; flow extraction +0.022 ns); c03 -0.072 ns | sign-off slack, r17 and r17 ECO |
-| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | 60 ps: +0.019 ns at fast, flow extraction (c04) | sign-off slack, r17 and r17 ECO |
-| data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | 0.75 ns: 2 pins over, worst 0.773 ns (open) | sign-off electrical; make eco-estimate, r17 |
-| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | not measured on c04 | make clock-report and sign-off clocks, r17 and r17 ECO |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | core_clk 1.879 to 2.174 ns, skew 0.294 ns at the tree stage (c04, estimate) | make clock-report, r17 and r17 ECO |
-| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | worst 0.097 ns, none over (c02 final); not measured on c04 | make clock-report, r17 and r17 ECO |
-| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | sdc, constrained pass at placement (c04 early run); sdc, constrained, clocks pass on c02 | sign-off, r17 and r17 ECO |
-| hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | 1.63% (c04, ECO stage report) | make area, r17 and r17 ECO |
-| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | bench passes (c04 sign-off run), figures not read | bench, r17 sign-off |
-| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | same RTL | bench, r17 sign-off |
-| window | 5 to 9 taps | 5 taps | unchanged | same RTL | r01 |
-| size | about 69,400 cells planned; at most 140,000 synthesized | 71,469 cells | unchanged | 11,474 flops after synthesis, 45 fewer than release 1.0 (c03) | sign-off size, r17 |
-| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | core 2,253.60 x 1,330.56 um, 61.9% at the start; die 3,076,943 um2 (limit 3,080,000) | floorplan.log and make area, r17 |
-| static IR drop | 3% per rail | 0.12% (1.48 mV) on VDD, 0.10% (1.23 mV) on VSS at 94.2 mW on the workload | 0.12% (1.48 mV) on VDD, 0.10% on VSS at 94.2 mW | passes on c03 (sign-off ir); not yet on c04 | sign-off ir, r17 and r17 ECO |
-| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS and antenna pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics, antenna and frozen pass | 0 router markers and antennas pass (c04); LVS passes on c02 and c03; DRC not run to the end | sign-off, r17 and r17 ECO |
-| RTL match | the final netlist equals the RTL | rtl and equiv pass; 44 of 37,349 compare points rest on 20,000 random cycles | rtl and equiv pass, as the base | rtl a full proof, no random cycles (c03); equiv passes (c04) | sign-off rtl and equiv, r17 and r17 ECO |
-| scan | 8 chains, equal within 2%, every chain shifts | 7 chains of 1,440 and 1 of 1,439, all shift on the routed netlist | 7 chains of 1,440 and 1 of 1,439, all shift | 8 chains of 1,449 to 1,450 with the spare flops (c04 placement); all shift on c02 (scan-sim) | make scan-sim, r17 and r17 ECO |
-| reset | no control output unknown after reset | none unknown | unchanged RTL | same RTL | make x-check, r17 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; the six survivors are answered in doc/verification.rst | unchanged RTL | pass on c03 (sign-off) | sign-off mutants, r17 |
-| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | passes (c04 sign-off run) | sign-off coverage, r17 |
-| gate-level simulation | every bench run on both netlists | passes | passes | passes on c03 (sign-off) | sign-off gatesim, r17 and r17 ECO |
+| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | WNS +0.099 ns at slow, no failing endpoint (c04 -0.029 ns, c05 -0.010 ns) | sign-off slack, r17 and r17 ECO |
+| hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | 60 ps in func and shift at every corner, worst +0.012 ns (fast) | sign-off slack, r17 and r17 ECO |
+| data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | met at 0.75 ns (c04 and c05 sign-off had 2 pins at 0.773 ns) | sign-off electrical; make eco-estimate, r17 |
+| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | worst clock pin 0.098 ns, clock net 0.198 ns at slow; the command's 61.4 ps at typ | make clock-report and sign-off clocks, r17 and r17 ECO |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | core_clk 1.698 to 2.236 ns, skew 0.539 ns; fab_clk 1.985 to 2.098 ns, skew 0.113 ns | make clock-report, r17 and r17 ECO |
+| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | 2 of 4,663 pairs over, worst 0.103 ns (open); c02 none over | make clock-report, r17 and r17 ECO |
+| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | held by the SDC; sdc, constrained and clocks (port skew 0.264 ns) pass | sign-off, r17 and r17 ECO |
+| hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | 1.61% | make area, r17 and r17 ECO |
+| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | 5,617 cycles | bench, r17 sign-off |
+| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles | unchanged | 27 cycles | bench, r17 sign-off |
+| window | 5 to 9 taps | 5 taps | unchanged | 5 taps | r01 |
+| size | about 69,400 cells planned; at most 140,000 synthesized | 71,469 cells | unchanged | 71,552 cells, 11,474 registers (45 flops fewer than release 1.0) | sign-off size, r17 |
+| outline | 1.6:1, 53% start utilization, fixed at RTL freeze; die at most 3,400,000 um2 | core 2,304.00 x 1,440.18 um, 53.5% at the start, 61.3% routed; die 3.400 mm2 | unchanged | core 2,253.60 x 1,330.56 um, 61.9% at the start, 72.5% routed; die 3,076,943 um2 (limit 3,080,000) | floorplan.log and make area, r17 |
+| static IR drop | 3% per rail | 0.12% (1.48 mV) on VDD, 0.10% (1.23 mV) on VSS at 94.2 mW on the workload | 0.12% (1.48 mV) on VDD, 0.10% on VSS at 94.2 mW | 0.12% (1.445 mV) on VDD, 0.09% on VSS at 95.2 mW on the workload | sign-off ir, r17 and r17 ECO |
+| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS and antenna pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing, parasitics, antenna and frozen pass | DRC 0 violations (SRAMs as black boxes, density not checked); LVS, routing and antenna pass | sign-off, r17 and r17 ECO |
+| RTL match | the final netlist equals the RTL | rtl and equiv pass; 44 of 37,349 compare points rest on 20,000 random cycles | rtl and equiv pass, as the base | rtl a full proof (no random cycles) and equiv pass | sign-off rtl and equiv, r17 and r17 ECO |
+| scan | 8 chains, equal within 2%, every chain shifts | 7 chains of 1,440 and 1 of 1,439, all shift on the routed netlist | 7 chains of 1,440 and 1 of 1,439, all shift | 8 chains of 1,449 to 1,450 with the spare flops, all shift on the routed netlist | make scan-sim, r17 and r17 ECO |
+| reset | no control output unknown after reset | none unknown | unchanged RTL | none unknown | make x-check, r17 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20; the six survivors are answered in doc/verification.rst | unchanged RTL | 26 of 30 and 18 of 20, the same six survivors | sign-off mutants, r17 |
+| coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | 99.46% of lines, 98.85% of branches | sign-off coverage, r17 |
+| gate-level simulation | every bench run on both netlists | passes | passes | passes | sign-off gatesim, r17 and r17 ECO |
 | ECO size | at most 4% of the base's instances added, resized or moved | - | 296 of 86,513 (0.34%): 224 added, 72 resized, 0 moved, 0 removed | - | eco_changes.txt, make eco-count, r17 ECO |
-| spare cells | about 1% of cell area, a group within about 150 um of every register | - | - | 124 groups, 14,174 um2 (1.05% of the other cells), worst register 135.8 um (c04 placement) | floorplan check, c04 |
+| spare cells | about 1% of cell area, a group within about 150 um of every register | - | - | 124 groups, 14,174 um2 (1.05% of the other cells), worst register 135.8 um (c06 placement, floorplan check) | floorplan check, c04 |
 
 ## Open items
 
 The rows are listed in tb/pending (the list beside the locked testbench; an own check's row by name).
 
 - Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
-- The `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note). This is release 1.0's netlist: the 44 are flops whose data ABC proves constant, and the derivative's synthesis, which maps flops after ABC, drops them and makes the check a full proof (run c03).
+- Release 1.0 only: the `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note). This is release 1.0's netlist: the 44 are flops whose data ABC proves constant, and the derivative's synthesis, which maps flops after ABC, drops them and makes the check a full proof (runs c03 and c06).
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
 
-- csi_top_compact, data transition and setup: run c04 left two pins over 0.75 ns (0.773 ns), both on a buffer that the post-route ECO stage's setup repair added on a branch input path, and its next round did not repair it. The slow edges raise the two flops' setup time, and setup misses there by 0.029 ns at slow in the sign-off command's run (both in tb/pending). The cause of the missed repair is not found yet.
-- csi_top_compact: the sign-off command's whole run, the own checks (scan shift, reset, clock targets, hold-buffer area) and the hand-off views have not been run to the end on c04, so release 1.1 is not recorded.
+- Back-to-back pairs, csi_top_compact (the same tree design): 2 of 4,663 pairs are over 0.1 ns at fast, worst 0.103 ns (g_branch[0].u_nbi_detector.power_13[3] to power_14[3], run c06); run c02 of the derivative had none over (worst 0.097 ns). Listed in the same row as the base's.
+- csi_top_compact, branch input paths: the worst setup path is still a sideband input (``br_index[10]`` to ``g_branch[0].u_hist.macro_read``, +0.099 ns at slow, run c06), whose last net runs round the history SRAM column. The plan asked that the derivative keep this path short by placement; the flow places the sequencer's decode where the placer puts it and closes the path with the post-route ECO stage, so it is not kept short, and it stays the first path that a later increase of the chip's input delay breaks (plan, Branch input paths).
+- csi_top_compact: the own checks' clock report, scan shift, reset check and area ran on c06 in the release run; the back-to-back pair target above is its one miss.
 - csi_top_compact: the own clock check on a clock-tree database estimates unrouted wires with the platform's generic RC, not the flow's fitted figures, and read 55 pairs over 0.1 ns on c02's tree where the routed database had none (runs/c02_first_layout.rst).
 
 ## Use
