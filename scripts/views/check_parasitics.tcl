@@ -46,19 +46,32 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] || ![rege
   exit 1
 }
 set unloaded 0
+set open 0
 set pins [lmap line [split $report \n] {
   if {[regexp {^Found} $line] || [string trim $line] eq ""} continue
   string trim $line
 }]
+# An output pin joined to no net (the derivative's spare gates and flops, whose outputs
+# are left open) drives nothing and is counted apart. A pin that is not found fails.
 foreach pin $pins {
   set bterm [$block findBTerm $pin]
+  set iterm NULL
   set net NULL
   if {$bterm ne "NULL"} {
     set net [$bterm getNet]
   } elseif {[regexp {^(.*)/([^/]+)$} $pin -> instance mterm] && [set inst [$block findInst $instance]] ne "NULL"} {
-    set net [[$inst findITerm $mterm] getNet]
+    set iterm [$inst findITerm $mterm]
+    if {$iterm ne "NULL"} { set net [$iterm getNet] }
   }
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {$bterm eq "NULL" && $iterm eq "NULL"} {
+    fail "$pin is reported unannotated and is not in the database"
+    continue
+  }
+  if {$net eq "NULL"} {
+    incr open
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     incr unloaded
     continue
   }
@@ -71,7 +84,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr nets }
 }
 puts "parasitics: [file tail $spef] at $corner, C_UNIT $unit PF, $nets routed nets,\
-  [expr {$unannotated - $unloaded}] loaded drivers unannotated ($unloaded ports reach nothing)"
+  [expr {$unannotated - $unloaded - $open}] loaded drivers unannotated ($unloaded ports reach nothing,\
+  $open output pins open)"
 if {$failures} {
   puts "parasitics: FAIL, $failures faults"
   exit 1
