@@ -16,6 +16,23 @@ csi_top,setup_slack_ns,0.134521
 csi_top,synth_cells,71469
 csi_top,timed_endpoints,53413
 csi_top,wire_length_um,3.88519e+06
+csi_top_compact,bench_latency_cycles,27
+csi_top_compact,bench_symbol_cycles,5617
+csi_top_compact,bench_window_taps,5
+csi_top_compact,cell_area_um2,1.46932e+06
+csi_top_compact,core_area_um2,2.99855e+06
+csi_top_compact,die_area_um2,3.07694e+06
+csi_top_compact,excepted_endpoints,402
+csi_top_compact,exceptions,10
+csi_top_compact,hold_slack_ns,0.011876
+csi_top_compact,latency_allowance,30
+csi_top_compact,max_delays_ns,8.695
+csi_top_compact,period_ns,8.695
+csi_top_compact,power_mw,95.1664
+csi_top_compact,setup_slack_ns,0.098964
+csi_top_compact,synth_cells,71552
+csi_top_compact,timed_endpoints,53543
+csi_top_compact,wire_length_um,3.9014e+06
 csi_top_eco,bench_latency_cycles,27
 csi_top_eco,bench_symbol_cycles,5617
 csi_top_eco,bench_window_taps,5

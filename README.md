@@ -12,7 +12,7 @@ Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outli
 
 ## Status
 
-**Release 1.1 is recorded in runs/release_1.1.rst with its commit** (the commit that adds that record; its build, sign-off and check inputs are those of commit e7e1e94, on which the release run was made). Its database is that of run c06 (runs/c06_release_run.rst): `make signoff-compact` in a clean clone built on a new machine from an empty build folder. The sign-off command passed every check on it but `record`, which needs the derivative's row in runs/signoff.csv; the command's run with `--record` on the same database gives **SIGNOFF PASS for csi_top_compact**, and that row is committed. Setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof. Of the project's own checks, scan shift, the reset check, the clock targets at slow and the hold-buffer area pass; 2 of 4,663 back-to-back register pairs are 3 ps over 0.1 ns at fast (the tree's open item, tb/pending). Every hand-off view of the derivative passes its check. Release 1.0 still builds: on the new machine a clean clone rebuilt both revisions to release 1.0's databases bit for bit, and the ECO stage of release 1.1 gives the base's the same SHA-256 (runs/release_1.0_rebuild.rst).
+**Release 1.1 is the commit that adds runs/release_1.1.rst** (`git log -- runs/release_1.1.rst`); its build and sign-off inputs are those of commit e7e1e94, on which the release run was made, with the derivative's row in runs/signoff.csv and the parasitics view check of commit affce81 added. Its database is that of run c06 (runs/c06_release_run.rst): `make signoff-compact` in a clean clone built on a new machine from an empty build folder. The sign-off command passed every check on it but `record`, which needs the derivative's row in runs/signoff.csv; the command's run with `--record` on the same database gives **SIGNOFF PASS for csi_top_compact**, and that row is committed. Setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof. Of the project's own checks, scan shift, the reset check, the clock targets at slow and the hold-buffer area pass; 2 of 4,663 back-to-back register pairs are 3 ps over 0.1 ns at fast (the tree's open item, tb/pending). Every hand-off view of the derivative passes its check, after the parasitics view check learned that the spare cells' outputs are open by design (it had failed on them in the release run), and each view check fails on its spoiled copy. Release 1.0 still builds: on the new machine a clean clone rebuilt both revisions to release 1.0's databases bit for bit, and the ECO stage of release 1.1 gives the base's the same SHA-256 (runs/release_1.0_rebuild.rst).
 
 **Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
@@ -81,8 +81,9 @@ Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 | `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database, with the level's own targets (`LEVEL=csi_top_compact` for the derivative) |
 | `make compact`, `make signoff-compact` | the derivative: the same stage scripts with its settings (mk/levels.mk) into build/csi_top_compact/, then the spare list; `signoff-compact` adds the whole `signoff run` with signoff/csi_top_compact.toml, the own checks (`compact-checks`: scan shift, reset check, clock targets, hold-buffer area) and the views (`views-compact`) |
 | `make LEVEL=csi_top_compact place` (or any stage) | one stage of the derivative |
+| `signoff run signoff/csi_top_compact.toml -D build=build/csi_top_compact --record` | writes the derivative's figures to runs/signoff.csv, which the command's `record` check compares in every later run; rerun and commit it when a release changes the derivative's database |
 
-Give `BUILD=build/NAME` to keep a run apart. The ECO revision of a base in another folder runs with `ECO_BASE=build/NAME ECO_BUILD=build/NAME_eco` and a BUILD other than the base's, so that make takes the base's database as an input and does not rebuild it. build/ is not part of the repository; make rebuilds every result from committed files.
+The derivative's post-route ECO stage reads its SDC again on each extraction (ECO_PORT_BUDGETS=extracted in mk/levels.mk, a setting of that stage alone); the base's stage reads it once, as released. Give `BUILD=build/NAME` to keep a run apart. The ECO revision of a base in another folder runs with `ECO_BASE=build/NAME ECO_BUILD=build/NAME_eco` and a BUILD other than the base's, so that make takes the base's database as an input and does not rebuild it. build/ is not part of the repository; make rebuilds every result from committed files.
 
 ## Documents
 
