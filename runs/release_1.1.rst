@@ -66,8 +66,15 @@ From the logs of the clone (build/signoff-compact.log, record.log, views.log)::
 
 The derivative is signed off by the command (SIGNOFF PASS). The pair skew, a target of
 the specification that the command does not measure, is 3 ps over at two pairs. A further
-``make signoff-compact`` at this record's commit was not run; its command run would
-compare the committed row with the same database's figures.
+whole ``make signoff-compact`` at the commit that committed the row (15560f8) was not
+run. The command's checks that give the recorded figures were run there on the same
+database with ``--only design,size,bench,placement,routing,power,corners,parasitics,
+slack,exceptions,constrained,sdc,record`` (no sign-off by the command's rule), and the
+``record`` check compared the committed row::
+
+    PASS  slack        42 of 42 items passed, 108 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PARTIAL csi_top_compact (not signed off): 13 passed; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, clocks, electrical, rebuilt, levels, goals, faults
 
 Release 1.0 stays as released: its two revisions rebuilt on the same machine to the
 same databases, bit for bit, with release 1.1's flow (runs/release_1.0_rebuild.rst).
