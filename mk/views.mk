@@ -70,6 +70,7 @@ VIEWS_CHECK = mkdir -p $(VIEWS_CHECKS); { status=0; \
     $(VIEWS_ENV) VIEWS_SPEF_DIR=$(VIEWS_OUT) VIEWS_SDC_FILE=$(VIEWS_OUT)/$(TOP)_$$mode.sdc VIEWS_SDC_IMAGE=$(VIEWS_CHECKS)/$${mode}_view.sdc \
       VIEWS_SDC_REFERENCE=$(VIEWS_CHECKS)/$${mode}_source.sdc $(OPENROAD) scripts/views/check_constraints.tcl || status=1; \
   done; \
+  INPUT_LOGIC_ODB=$(VIEWS_BUILD)/final.odb $(OPENROAD) scripts/views/input_logic.tcl || status=1; \
   exit $$status; } 2>&1 | tee $(VIEWS_OUT)/check.log
 
 views-check:
@@ -108,4 +109,24 @@ views-selftest:
 	  $(VIEWS_ENV) VIEWS_SPEF_DIR=$(VIEWS_OUT) VIEWS_SDC_FILE=$(SPOILED)/$(TOP)_func.sdc VIEWS_SDC_IMAGE=$(SPOILED)/func_view.sdc \
 	    VIEWS_SDC_REFERENCE=$(SPOILED)/func_source.sdc scripts/expect_fail.sh 'FAIL constraints: read back .* the source SDC has' \
 	    $(OPENROAD) scripts/views/check_constraints.tcl || status=1; \
+	  INPUT_LOGIC_ODB=$(VIEWS_BUILD)/final.odb INPUT_LOGIC_SELFTEST=1 \
+	    scripts/expect_fail.sh '^input-logic: FAIL br0_rx_re\[0\] is logic, expected direct$$' \
+	    $(OPENROAD) scripts/views/input_logic.tcl || status=1; \
 	  exit $$status; } 2>&1 | tee $(VIEWS_OUT)/selftest.log
+
+# INPUT LOGIC
+# Which inputs meet logic before their first register, traced on the final database and
+# compared with the interface specification's list. The views check runs it, and the views
+# self-test sees it fail on a spoiled copy; these targets run it alone.
+.PHONY: input-logic input-logic-selftest
+
+input-logic:
+	@mkdir -p $(VIEWS_OUT)
+	INPUT_LOGIC_ODB=$(VIEWS_BUILD)/final.odb $(OPENROAD) scripts/views/input_logic.tcl 2>&1 | tee $(VIEWS_OUT)/input_logic.log
+
+# An inverter pair on br0_rx_re[0], in memory only, must make that bit alone fail.
+input-logic-selftest:
+	@mkdir -p $(VIEWS_OUT)
+	INPUT_LOGIC_ODB=$(VIEWS_BUILD)/final.odb INPUT_LOGIC_SELFTEST=1 \
+	  scripts/expect_fail.sh '^input-logic: FAIL br0_rx_re\[0\] is logic, expected direct$$' \
+	  $(OPENROAD) scripts/views/input_logic.tcl 2>&1 | tee $(VIEWS_OUT)/input_logic_selftest.log
