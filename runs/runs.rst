@@ -313,3 +313,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - -
      - place, route, eco and final databases, final.def and the ECO revision's final.odb and change list equal release 1.0's (SHA-256)
+   * - t17
+     - derivative with the sideband decode fenced beside its pins, from c06's spare cells, 8 threads (runs/t17_sideband_fence.rst; not in the committed flow)
+     - clock tree
+     - -0.077 (flow)
+     - -0.120
+     - +0.010 (flow)
+     - -
+     - -
+     - worst sideband path -0.056 ns at the tree stage against +0.179 ns in c06; history legs a third as long with no gain, persistence and sequencer legs 0.04 to 1.16 ns worse
