@@ -433,7 +433,7 @@ The table gives, for each input that meets logic, the largest setup over its bit
      - 0.61
      - 0.60
 
-We found these inputs by following every input's fan-out to its first sequential cell in the synthesized netlist of release 1.0 and in the final netlists of both revisions, and the three agree. The derivative csi_top_compact (release 1.1) is built from the same RTL in a smaller outline, so the same inputs meet logic in its RTL; its netlists were not traced input by input as above, and its worst setup path (br_index[10], run c06) and the sideband's setup in its timing models agree with that. Its setup and hold must be taken from its own timing models, and none of the figures above apply to it; its ranges are in the derivative's section below.
+The views check traces every input's fan-out to its first registers on the final database (scripts/views/input_logic.tcl) and compares the inputs that meet logic with the list of the interface specification (Ports): on the final databases of csi_top and csi_top_eco (release 1.0, rebuilt as released) and of csi_top_compact (release 1.1, run c06) the same 25 of 276 input bits meet logic, 248 reach their registers through buffers and delay cells alone, and 3 have no load. The trace is structural, so it also counts ``core_rst_n`` and ``test_mode``, which meet the reset synchronizer's bypass, a path that is static in func and timed only in shift. The derivative's setup and hold must be taken from its own timing models, and none of the figures above apply to it; its ranges are in the derivative's section below.
 
 Resets
 ------

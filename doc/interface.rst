@@ -128,7 +128,7 @@ Every output comes from a register. These inputs reach their registers through b
    * - ``test_mode``
      - static, and drives only the synchronizer bypass
 
-Both revisions of release 1.0 (csi_top and csi_top_eco) and the derivative csi_top_compact have this structure, because they are built from the same RTL. The setup and hold that these inputs need at the pin are given in the csi_top integration notes, section Port budgets.
+Both revisions of release 1.0 (csi_top and csi_top_eco) and the derivative csi_top_compact have this structure, because they are built from the same RTL, and the views check traces it on each revision's final database. The setup and hold that these inputs need at the pin are given in the csi_top integration notes, section Port budgets.
 
 Branch inputs
 -------------

@@ -590,7 +590,7 @@ Hold is repaired to the 60 ps uncertainty with 10 ps of margin in the flow at bo
 Branch input paths
 ~~~~~~~~~~~~~~~~~~
 
-The worst setup path of release 1.0 starts at the sideband pins (``br_index``, ``br_kind`` and the rest), passes the sequencer's index and kind decode, and ends at an address register beside a branch 0 SRAM. It is the first path that a later increase of the chip's input delay breaks. Its length is set by the floorplan. The sideband pins stand on the west edge between rows b1 and b2, and the address pins of the branch 0 macros face band A, so the path must cross the west strip and the history column and rise past row b1. That is about 2.1 mm at the least in the derivative's outline, about 0.1 mm less than in the base, because the west strip and the bands are narrower. The decode serves the address registers of all eight macros, from branch 0 at the north edge to branch 3 at the south. The placer puts it at the top edge of band B, under the persistence macro of branch 2, which makes the branch 0 path about 2.5 mm in run c02. In band A it would shorten that path to about 2.1 mm but lengthen the branch 3 path to about 2.6 mm. The middle, where all four legs would be short, lies under the macros of rows b1 and b2 and in the spine passage, which stays free of cells. The derivative therefore relies on its outline and on the post-route ECO stage, which repairs setup again once the rerouted wires are extracted (run c03 missed these paths by 0.072 ns before that). Keeping the decode at a place where every leg is short was not done, so this path is not kept short by placement: in the release run (c06) it runs from ``br_index[10]`` to ``g_branch[0].u_hist.macro_read`` at +0.099 ns at slow, and it stays the first path that a later increase of the chip's input delay breaks (an open item).
+The worst setup path of release 1.0 starts at the sideband pins (``br_index``, ``br_kind`` and the rest), passes the sequencer's index and kind decode, and ends at an address register beside a branch 0 SRAM. It is the first path that a later increase of the chip's input delay breaks. Its length is set by the floorplan. The sideband pins stand on the west edge between rows b1 and b2, and the address pins of the branch 0 macros face band A, so the path must cross the west strip and the history column and rise past row b1. That is about 2.1 mm at the least in the derivative's outline, about 0.1 mm less than in the base, because the west strip and the bands are narrower. The decode serves the address registers of all eight macros, from branch 0 at the north edge to branch 3 at the south. The placer puts it at the top edge of band B, under the persistence macro of branch 2, which makes the branch 0 path about 2.5 mm in run c02. In band A it would shorten that path to about 2.1 mm but lengthen the branch 3 path to about 2.6 mm. The middle, where all four legs would be short, lies under the macros of rows b1 and b2 and in the spine passage, which stays free of cells. The derivative therefore relies on its outline and on the post-route ECO stage, which repairs setup again once the rerouted wires are extracted (run c03 missed these paths by 0.072 ns before that). A point beside the pins lies on a shortest path to every register that the decode loads, and run t17 fenced the decode there (runs/t17_sideband_fence.rst): its cells and the sequencer registers that the sideband loads were placed in an exclusive region at the west core edge, centred on the pins. The legs to the history registers of branches 0 and 1 became a third as long, but their slack did not move, and the persistence and sequencer legs lost 0.04 to 1.16 ns, so that the worst sideband path read -0.056 ns at the clock tree stage against +0.179 ns in c06. The path is set by the decode's depth (up to ten cells, 2.7 ns at slow) more than by its wire, which is about 2 mm wherever the decode stands; the fence kept the input and repair buffers out of the region; and from beside the pins the persistence legs take the channel between rows b1 and b2, where no repeater can stand. The decode therefore stays where the placer puts it, and this path is not kept short by placement: in the release run (c06) it runs from ``br_index[10]`` to ``g_branch[0].u_hist.macro_read`` at +0.099 ns at slow, and it stays the first path that a later increase of the chip's input delay breaks (an open item). Shortening it takes a shallower decode or a register at the pins, both changes of the RTL.
 
 The post-route ECO stage is the base's, with two changes that the derivative's runs showed were needed (design review, R18 and R19). A load pin that is still over its transition limit on the extracted wires after a round's repairs gets a repeater half way along the routed wire, and a further round checks it, up to three rounds: repair_design rebuffers on Steiner estimates, which miss a wire that detours round an SRAM column (run c04: 426 fF routed against 255 fF estimated, 0.773 ns at two macro_read registers). And the derivative's stage reads its SDC again on each extraction (ECO_PORT_BUDGETS=extracted), because the port budgets follow the registers' mean clock arrival, which the stage had read before any parasitics, 0.051 ns better than the sign-off command on the branch input paths (runs c04 and c05). The base's stage reads its SDC once, as released.
 
