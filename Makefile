@@ -17,13 +17,13 @@ RTL_FILES := $(call design,files)
 RTL_INCLUDES := $(call design,inc)
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS $(LEVEL_VARS) $(ECO_VARS)
+export TOP BUILD THREADS RTL_FILES RTL_INCLUDES MACROS $(LEVEL_VARS) $(ECO_VARS) $(FINISH_VARS)
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 SIGNOFF := signoff
 
-.PHONY: flow layout synth scan floorplan pdn spares place cts groute route eco-stage final early check-floorplan clocks picture picture-route FORCE
+.PHONY: flow layout synth scan floorplan pdn spares place cts groute route eco-stage pairs final early check-floorplan clocks picture picture-route FORCE
 
 flow: place
 layout: final
@@ -38,6 +38,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco-stage: $(BUILD)/eco.odb
+pairs: $(BUILD)/pairs.odb
 final: $(BUILD)/final.gds
 
 # STAGE INPUTS
@@ -81,8 +82,13 @@ $(BUILD)/route.sum: $(BUILD)/groute.odb FORCE
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
 	$(call digest,flow/eco.tcl flow/hold_fix.tcl flow/antenna_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/route.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES),$(LEVEL_SETTINGS) $(ECO_SETTINGS))
 
-$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
-	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
+# The derivative's back-to-back pair stage (flow/pairs.tcl) stands between the ECO stage
+# and the finish.
+$(BUILD)/pairs.sum: $(BUILD)/eco.odb FORCE
+	$(call digest,flow/pairs.tcl flow/pair_arrivals.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/eco.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
+
+$(BUILD)/final.sum: $(BUILD)/$(FINISH_START).odb FORCE
+	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/$(FINISH_START).odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
 	$(call digest,scripts/stream_gds.py $(BUILD)/final.def,$(TOP) $(MACROS) $(LEVEL_SETTINGS))

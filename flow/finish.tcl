@@ -1,6 +1,8 @@
 source flow/tech.tcl
 
-read_db $build/eco.odb
+# A level may add a stage after the post-route ECO (FINISH_START; the derivative's
+# back-to-back pair stage, flow/pairs.tcl).
+read_db $build/[setting FINISH_START eco].odb
 set block [ord::get_db_block]
 
 # FILL

@@ -6,6 +6,8 @@ ifeq ($(LEVEL),csi_top)
 BUILD ?= build/csi_top
 LEVEL_VARS :=
 ECO_VARS :=
+FINISH_START := eco
+FINISH_VARS :=
 PLACE_START := pdn
 FUNC_SDC_FILES := constraints/func.sdc
 SHIFT_SDC_FILES := constraints/shift.sdc
@@ -24,6 +26,11 @@ LEVEL_VARS := SYNTH_LATE_FLOPS FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE
 # digest.
 ECO_PORT_BUDGETS := extracted
 ECO_VARS := ECO_PORT_BUDGETS
+# Back-to-back pairs over the target after the ECO stage move to a matching leaf of their
+# own clock gate (flow/pairs.tcl), a stage between the ECO stage and the finish. A setting
+# of the finish alone, it counts only in its digest.
+FINISH_START := pairs
+FINISH_VARS := FINISH_START
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
 else
@@ -31,3 +38,4 @@ $(error unknown LEVEL $(LEVEL): csi_top or csi_top_compact)
 endif
 LEVEL_SETTINGS := $(foreach name,$(LEVEL_VARS),$(name)=$($(name)))
 ECO_SETTINGS := $(foreach name,$(ECO_VARS),$(name)=$($(name)))
+FINISH_SETTINGS := $(foreach name,$(FINISH_VARS),$(name)=$($(name)))
