@@ -322,3 +322,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - -
      - -
      - worst sideband path -0.056 ns at the tree stage against +0.179 ns in c06; history legs a third as long with no gain, persistence and sequencer legs 0.04 to 1.16 ns worse
+   * - p19
+     - derivative's back-to-back pair stage (flow/pairs.tcl) on c06's ECO database, 4 threads (runs/p19_pair_stage.rst)
+     - pair stage (routed)
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers, 0 antenna nets
+     - 8 registers moved to 7 leaves; pairs worst 0.095 ns at fast (c06: 2 over, 0.103 ns), clock report meets its targets
