@@ -216,7 +216,7 @@ The plan was read against the requirements before design work started, apart fro
 Derivative csi_top_compact
 --------------------------
 
-The derivative (plan, Derivative csi_top_compact) was read the same way, against the requirements, the plan and the released design's scripts and run records, for faults against the budgets and at the limits. The outline, die, pin pitch, hold-buffer share, spare-cell area, clock and IR drop were recomputed and found consistent. Four faults were found in the plan (R14 to R17), and the plan was changed as the table says. Two more, in the shared post-route ECO stage, were found by the derivative's layout runs (R18, R19).
+The derivative (plan, Derivative csi_top_compact) was read the same way, against the requirements, the plan and the released design's scripts and run records, for faults against the budgets and at the limits. The outline, die, pin pitch, hold-buffer share, spare-cell area, clock and IR drop were recomputed and found consistent. Four faults were found in the plan (R14 to R17), and the plan was changed as the table says. Two more, in the shared post-route ECO stage, were found by the derivative's layout runs (R18, R19), and one in the clock tree's balancing by its release run (R20).
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,8 @@ The derivative (plan, Derivative csi_top_compact) was read the same way, against
      - serious
      - For the derivative the stage reads the SDC again on each extraction (ECO_PORT_BUDGETS=extracted), so that each round judges setup as the command does. The base keeps its released stage, whose sign-off passed with +0.135 ns.
      - run c05 (the same SDC read again on the stage's extraction gave the command's -0.010 ns); release run c06
+   * - R20
+     - The tree balances each node's children by their mid-range, and a balancing pad can make one copy of a clock gate later than the other copies of the same gate. In run c06 two back-to-back pairs of branch 0's interference detector (stage 12 to stage 13) were 0.103 ns apart at fast, against the plan's 0.1 ns, because stage 13's registers hung on a leaf of the copy below two pads.
+     - minor
+     - The derivative moves a register of each pair over 0.09 ns to a leaf below a gate with the same enable whose arrival matches, on the routed database with the flow's extraction at fast (flow/pairs.tcl), connections only. The base keeps its released flow, and its pairs stay open (tb/pending).
+     - run p19 (worst pair 0.095 ns at fast); release run of release 1.1 (runs/release_1.1.rst)
