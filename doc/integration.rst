@@ -433,7 +433,7 @@ The table gives, for each input that meets logic, the largest setup over its bit
      - 0.61
      - 0.60
 
-The views check traces every input's fan-out to its first registers on the final database (scripts/views/input_logic.tcl) and compares the inputs that meet logic with the list of the interface specification (Ports): on the final databases of csi_top and csi_top_eco (release 1.0, rebuilt as released) and of csi_top_compact (release 1.1, run c06) the same 25 of 276 input bits meet logic, 248 reach their registers through buffers and delay cells alone, and 3 have no load. The trace is structural, so it also counts ``core_rst_n`` and ``test_mode``, which meet the reset synchronizer's bypass, a path that is static in func and timed only in shift. The derivative's setup and hold must be taken from its own timing models, and none of the figures above apply to it; its ranges are in the derivative's section below.
+The views check traces every input's fan-out to its first registers on the final database (scripts/views/input_logic.tcl) and compares the inputs that meet logic with the list of the interface specification (Ports): on the final databases of csi_top and csi_top_eco (release 1.0, rebuilt as released) and of csi_top_compact (release 1.1, runs c06 and c07) the same 25 of 276 input bits meet logic, 248 reach their registers through buffers and delay cells alone, and 3 have no load. The trace is structural, so it also counts ``core_rst_n`` and ``test_mode``, which meet the reset synchronizer's bypass, a path that is static in func and timed only in shift. The derivative's setup and hold must be taken from its own timing models, and none of the figures above apply to it; its ranges are in the derivative's section below.
 
 Resets
 ------
@@ -481,7 +481,7 @@ Derivative csi_top_compact
 csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip floorplan that gives it less area. Ports, pin sides, layers, clocks, modes, resets, the register map and everything seen at the ports are release 1.0's, so the neighbours, resets and test sections above hold for it unchanged. It is signed off at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), like csi_top_eco. The chip must take its own views, written by ``make views-compact`` into build/csi_top_compact/views-handoff/ and checked as the base's are. What differs from release 1.0:
 
 - Outline. The core is 2,253.60 x 1,330.56 um inside a die of 2,273.76 x 1,353.24 um (3,076,943 um2, against 3,399,921 um2). The margins from core to die edge are the base's (10.08 um west and east, 11.34 um north and south).
-- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c06, the release database), spare flops included, and all shift on the routed netlist.
+- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c07, the release database), spare flops included, and all shift on the routed netlist.
 - Pins. Every pin keeps its side, layer, order and pitch, and moves with the outline. The table is printed from the final database by scripts/pin_map.tcl (centres from the die's lower-left corner).
 
 .. list-table::
@@ -560,10 +560,10 @@ csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip
      - 2.10
 
 - Supplies. The TopMetal1 straps keep their width (2.2 um), pitch (75.6 um for each rail) and first positions (VSS at x 22.58 um, VDD at 60.38 um), and the last is VDD at x 2,252.78 um. Metal5 straps over the SRAMs are the base's.
-- Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. On the release database (run c06, the own clock check on the sign-off command's parasitics) ``core_clk`` reaches its 11,472 sinks between 1.698 and 2.236 ns at slow (skew 0.539 ns) and between 0.748 and 0.924 ns at fast (skew 0.176 ns), and ``fab_clk`` its 135 sinks between 1.985 and 2.098 ns at slow (skew 0.113 ns) and 0.822 to 0.870 ns at fast. The worst clock pin has a 0.098 ns edge at slow. The sign-off command's mean register arrivals, which the port budgets follow, are 1.866 ns (``core_clk``) and 1.925 ns (``fab_clk``) at slow and 0.796 and 0.797 ns at fast, against the base's 1.790 and 1.866 ns, and 0.766 and 0.779 ns. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival, and read the insertion at the clock pins from the derivative's own timing models (below).
-- Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of run c06). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
-- Timing. The sign-off command's run on the release database (c06) reads setup at slow at +0.099 ns and hold at 60 ps of uncertainty at +0.012 ns at fast, in func and shift, with no pin over the 0.75 ns transition limit. The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the registers beside the branch 0 SRAMs are the worst setup paths of the derivative too: from ``br_index[10]`` through an xor2, a nor3, an and4, two nand2, an inverter and an o21ai, with repeaters, to ``g_branch[0].u_hist.macro_read`` beside the history SRAM of branch 0, at +0.099 ns.
-- Timing models. The derivative's models (csi_top_slow.lib and csi_top_fast.lib in build/csi_top_compact/views-handoff/, each corner written in a session of its own and checked) give, by scripts/views/port_timing.py on run c06, as ranges over each group's pins of the worse of rise and fall, counted from the clock pin:
+- Clocks. The trunk still enters at the foot of the spine, now at x 1,244.64 um. On the release database (run c07, the own clock check on the sign-off command's parasitics) ``core_clk`` reaches its 11,472 sinks between 1.698 and 2.236 ns at slow (skew 0.539 ns) and between 0.748 and 0.924 ns at fast (skew 0.176 ns), and ``fab_clk`` its 135 sinks between 1.985 and 2.098 ns at slow (skew 0.113 ns) and 0.822 to 0.870 ns at fast. The worst clock pin has a 0.098 ns edge at slow, and no back-to-back register pair is more than 0.095 ns apart at fast: a stage after the post-route ECO stage moved 8 registers to other leaves of their own stage's clock gates, a change of clock connections only (plan, Back-to-back pairs). The sign-off command's mean register arrivals, which the port budgets follow, are 1.866 ns (``core_clk``) and 1.925 ns (``fab_clk``) at slow and 0.796 and 0.797 ns at fast, against the base's 1.790 and 1.866 ns, and 0.766 and 0.779 ns. The chip's tree must bring the equalizers and the combiner to the derivative's mean register arrival, and read the insertion at the clock pins from the derivative's own timing models (below).
+- Spare cells. The derivative carries 124 spare groups for a later metal-only change, one group within about 150 um of every register (the worst register is 135.8 um from a spare flop on the placement of runs c06 and c07, which is the same). Each group has a two-input NAND (sg13g2_nand2_1), a two-input NOR (sg13g2_nor2_1), an inverter (sg13g2_inv_1), a buffer (sg13g2_buf_1) and a two-input mux (sg13g2_mux2_1) in one row, with their inputs tied low and their outputs open, and a scan flop with reset (sg13g2_sdfrbp_1) in the row above, on a free-running leaf of ``core_clk``, data tied low, reset held high and stitched into a scan chain. ``make spare-list`` writes their names, cells and origins to build/csi_top_compact/spares.csv from the final database. The groups stand on a grid of about 135 um: 30 in the west strip, 20 in the east strip, 24 in each band, 6 in each pocket beside a persistence macro and one in the spine beside rows b0 and b3. A change that uses a spare flop must keep it in its chain, and one that uses a spare gate reconnects its tied inputs.
+- Timing. The sign-off command's run on the release database (c07) reads setup at slow at +0.099 ns and hold at 60 ps of uncertainty at +0.012 ns at fast, in func and shift, with no pin over the 0.75 ns transition limit. The branch sideband still meets logic before its first register (Inputs that meet logic), and its paths to the registers beside the branch 0 SRAMs are the worst setup paths of the derivative too: from ``br_index[10]`` through an xor2, a nor3, an and4, two nand2, an inverter and an o21ai, with repeaters, to ``g_branch[0].u_hist.macro_read`` beside the history SRAM of branch 0, at +0.099 ns.
+- Timing models. The derivative's models (csi_top_slow.lib and csi_top_fast.lib in build/csi_top_compact/views-handoff/, each corner written in a session of its own and checked) give, by scripts/views/port_timing.py on run c07 (the same figures as on c06's models), as ranges over each group's pins of the worse of rise and fall, counted from the clock pin:
 
   .. list-table::
      :header-rows: 1

@@ -597,7 +597,7 @@ The post-route ECO stage is the base's, with two changes that the derivative's r
 Back-to-back pairs
 ~~~~~~~~~~~~~~~~~~
 
-The clock tree is the base's design, and it leaves the same kind of miss: it balances each node's children by their mid-range, so the leaves still spread over about 0.17 ns at fast, and a back-to-back pair whose registers hang below leaves at the two ends of that spread goes over the 0.1 ns budget. In the release run c06 two pairs did, at 0.103 ns: ``power_14[2]`` and ``power_14[3]`` of branch 0's interference detector hung on a leaf of one copy of their stage's clock gate that a balancing pad had made 0.07 ns later than the leaves of the gate's other copies. The derivative therefore has a stage after the post-route ECO stage (flow/pairs.tcl). On the routed database, with the flow's extraction at fast, it moves a register of each pair over 0.09 ns to another leaf below a clock gate with the same enable (a copy of its own gate, or the same stage's gate in another branch, since the stage enables are shared) or, for a free register, below the same clock root, whose arrival brings every pair of that register within 0.09 ns. It changes connections only: no cell is added, resized or moved, a leaf keeps the fanout limit of 8, and a register moves at most 150 um from its new leaf's buffer. The changed clock nets are routed again as in the ECO stage, and the pairs are measured again. On c06's ECO database it moved 8 registers to 7 leaves, with no router marker and no antenna net, and left the worst pair at 0.095 ns (run p19). The base keeps its released flow, which has no such stage.
+The clock tree is the base's design, and it leaves the same kind of miss: it balances each node's children by their mid-range, so the leaves still spread over about 0.17 ns at fast, and a back-to-back pair whose registers hang below leaves at the two ends of that spread goes over the 0.1 ns budget. In the release run c06 two pairs did, at 0.103 ns: ``power_14[2]`` and ``power_14[3]`` of branch 0's interference detector hung on a leaf of one copy of their stage's clock gate that a balancing pad had made 0.07 ns later than the leaves of the gate's other copies. The derivative therefore has a stage after the post-route ECO stage (flow/pairs.tcl). On the routed database, with the flow's extraction at fast, it moves a register of each pair over 0.09 ns to another leaf below a clock gate with the same enable (a copy of its own gate, or the same stage's gate in another branch, since the stage enables are shared) or, for a free register, below the same clock root, whose arrival brings every pair of that register within 0.09 ns. It changes connections only: no cell is added, resized or moved, a leaf keeps the fanout limit of 8, and a register moves at most 150 um from its new leaf's buffer. The changed clock nets are routed again as in the ECO stage, and the pairs are measured again. On c06's ECO database it moved 8 registers to 7 leaves, with no router marker and no antenna net, and left the worst pair at 0.095 ns (run p19); the release run c07 made the same moves, and the own clock check read 0.095 ns on the sign-off command's parasitics. The base keeps its released flow, which has no such stage.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,6 +1,9 @@
 c06: the derivative's release run
 =================================
 
+The release run of release 1.1 is now c07 (runs/c07_release_run.rst), which adds the
+back-to-back pair stage; c06's databases are rebuilt there from a clean clone.
+
 Run c06 is the ``make signoff-compact`` of the clean clone of run c05 (built on a new
 machine from commit c3122dc with an empty build folder and an empty HOME, 8 threads),
 brought to commit e7e1e94. make reran the post-route ECO stage, whose script and

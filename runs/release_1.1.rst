@@ -2,87 +2,72 @@ Release 1.1
 ===========
 
 Release 1.1 adds the derivative csi_top_compact to release 1.0. It is the commit that
-adds this record (see the README for its hash), and its databases are those of run c06.
-Its build, sign-off and check inputs are those of commit e7e1e94, on which the release
-run was made, but for two later changes that no build stage reads: the derivative's row
-in runs/signoff.csv, which the sign-off command's ``record`` check compares, and the
-parasitics view check (scripts/views/check_parasitics.tcl, commit affce81), which the
-views were checked with again.
+adds run c07's record (see the README for its hash), and its database is that of run c07
+(runs/c07_release_run.rst). Its build, sign-off and check inputs are those of commit
+b1db6c7, on which the release run was made; the later commits change only records and
+documents (the design review, this record, the plan, the integration notes, the README
+and the pending list).
+
+An earlier record of release 1.1 (commit 15560f8, the database of run c06) signed the
+derivative off with two back-to-back pairs 3 ps over the plan's 0.1 ns, and its release
+run was put together from two clones at two commits. This record replaces it: the
+derivative now has the back-to-back pair stage after the post-route ECO stage
+(flow/pairs.tcl; design review, R20), and the release run is one make from a fresh
+checkout.
 
 How it was run
 --------------
 
-1. On a new machine, a clean clone of commit c3122dc with an empty build folder and an
-   empty HOME built the derivative from the RTL to the routed database (``make
-   LEVEL=csi_top_compact route``, 8 threads; run c05).
-2. The clone was brought to commit e7e1e94 step by step (runs c05 and c06) and ran
-   ``make signoff-compact`` (8 threads for the flow, 6 cores for the command). make
-   reran the post-route ECO stage and everything after it, since the stage's script and
-   settings had changed, and nothing before it. The command passed every check but
-   ``record`` (no row for csi_top_compact in runs/signoff.csv yet); the own checks passed
-   but the back-to-back pair skew; the views check failed only on the parasitics check,
-   which counted the spare cells' open outputs as unannotated drivers.
-3. On the same final database, ``signoff run signoff/csi_top_compact.toml
-   -D build=build/csi_top_compact --record --out build/signoff-compact-record -j 10``
-   wrote the derivative's row to runs/signoff.csv. It started at commit e7e1e94, and the
-   clone was brought to affce81 (the view check only) while it ran. Its verdict is
-   below: **SIGNOFF PASS for csi_top_compact**, every check of the command passed, with
-   ``record`` not applicable in the run that writes the figures. The row is committed with
-   this record, so the ``record`` check of a later run compares against it.
-4. At commit affce81 (the parasitics view check fixed), ``make views-compact`` checked
-   the views again; they were not written again, since their inputs had not changed.
-   ``make views-selftest`` on the derivative's views then saw each of the six view checks
-   (the changed parasitics check among them) fail on its spoiled copy.
+1. A clean clone of commit b1db6c7, with an empty build folder and an empty HOME, ran
+   ``make signoff-compact THREADS=8 SIGNOFF_JOBS=6`` once (runs/c07_release_run.rst):
+   the derivative from the RTL to GDS, the sign-off command on 6 cores, the own checks
+   and the hand-off views. It ended with exit code 0 after 155 minutes.
+2. In the same clone, ``make views-selftest`` on the derivative's views saw each of the
+   seven view checks fail on its spoiled copy.
+3. At the same time a clean clone of commit ecf49a5 (the flow of c06, with the input
+   trace in the views check) ran the same command and rebuilt c06's databases bit for
+   bit (runs/c07_release_run.rst, Reproduction of c06).
 
 Verdicts
 --------
 
-From the logs of the clone (build/signoff-compact.log, record.log, views.log)::
+From the clone's logs (build/signoff-compact.log, views-handoff/check.log and
+views-handoff/selftest.log)::
 
-    make signoff-compact (commit e7e1e94), the command:
-    PASS  slack        42 of 42 items passed, 230 s
-    PASS  electrical   19 of 19 items passed, 227 s
-    PASS  rtl          6 of 6 items passed, 931 s
-    PASS  drc          3 of 3 items passed, 2397 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for csi_top_compact: run once with --record, and commit it
-    SIGNOFF FAIL csi_top_compact (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
-    make signoff-compact, own checks:
+    SIGNOFF PASS csi_top_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
     scan-sim: PASS, build/csi_top_compact/final.odb: 8 chains of 1449 to 1450 flops return their streams at exactly their length
     x-check: PASS, 0 of 106 samples of the control outputs unknown in reset, 0 of 2522 after release
-    FAIL 2 back-to-back register pairs over 0.1 ns of skew, worst g_branch\[0\].u_nbi_detector.power_13\[3\]$_DFF_P_ to g_branch\[0\].u_nbi_detector.power_14\[3\]$_DFF_P_
+    clock_report: final meets its clock targets at slow
+    clock_report: final meets its clock targets at typ
+    clock_report: final meets its clock targets at fast
     area: 1455 hold buffers, 23649 um2, 1.61% of standard-cell area
-    signoff run --record, on the same database:
-    PASS  slack        42 of 42 items passed, 143 s
-    PASS  lvs          11 of 11 items passed, 744 s
-    PASS  drc          3 of 3 items passed, 2486 s
-    N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS csi_top_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    make views-compact (commit affce81):
-    parasitics: csi_top_slow.spef at slow, C_UNIT 1.12 PF, 88710 routed nets, 0 loaded drivers unannotated (36 ports reach nothing, 744 output pins open)
-    timing model: csi_top_slow.lib at slow, 686 port slacks compared, worst difference 0.0003 ns
-    timing model: csi_top_fast.lib at fast, 686 port slacks compared, worst difference 0.0001 ns
-    gds, netlist (2), abstract, parasitics (2), timing model (2), constraints (2): PASS
+    gds, netlist (2), abstract, parasitics (2), timing model (2), constraints (2), input-logic: PASS
+    self-test: PASS, the check failed on its spoiled input as expected   (7 times)
 
-The derivative is signed off by the command (SIGNOFF PASS). The pair skew, a target of
-the specification that the command does not measure, is 3 ps over at two pairs. A further
-whole ``make signoff-compact`` at the commit that committed the row (15560f8) was not
-run. The command's checks that give the recorded figures were run there on the same
-database with ``--only design,size,bench,placement,routing,power,corners,parasitics,
-slack,exceptions,constrained,sdc,record`` (no sign-off by the command's rule), and the
-``record`` check compared the committed row::
+The derivative is signed off by the command (SIGNOFF PASS) in one run, and every own
+check passes, the back-to-back pairs included (worst 0.095 ns at fast).
 
-    PASS  slack        42 of 42 items passed, 108 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PARTIAL csi_top_compact (not signed off): 13 passed; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, clocks, electrical, rebuilt, levels, goals, faults
+Release 1.0 stays buildable
+---------------------------
 
-Release 1.0 stays as released: its two revisions rebuilt on the same machine to the
-same databases, bit for bit, with release 1.1's flow (runs/release_1.0_rebuild.rst).
+Release 1.0's two revisions were rebuilt on this machine from a clean clone to release
+1.0's databases bit for bit (runs/release_1.0_rebuild.rst). That clone was then brought
+to this release's flow:
+
+- At commit 2712bdf (the views' input trace, no stage script changed), ``make final`` and
+  ``make eco`` reran nothing: every stage digest was unchanged.
+- At commit 37e7c38, which adds the pair stage and lets the finish read a level's last
+  stage (FINISH_START, the base's default eco), the finish script's content changed, so
+  ``make final`` reran the base's finish. It wrote final.odb 61d2286f... and final.def
+  0afaea15..., release 1.0's, so the GDS was not streamed again, and ``make eco`` found
+  the ECO revision's inputs unchanged (final.odb f18a933f..., release 1.0's).
 
 Open
 ----
 
-- Back-to-back pairs (own check): 2 of 4,663 pairs of the derivative are over 0.1 ns at
-  fast, worst 0.103 ns (tb/pending, row clock-pairs, with the base's 32 at 0.133 ns).
 - The branch input paths of the derivative are not kept short by placement (plan,
-  Branch input paths); the worst is +0.099 ns at slow.
+  Branch input paths); the worst is +0.099 ns at slow. A fenced decode beside the pins
+  was tried (run t17) and lost at the clock tree stage.
+- Back-to-back pairs of release 1.0's two revisions (tb/pending, row clock-pairs): the
+  base's released flow has no pair stage.

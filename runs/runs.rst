@@ -331,3 +331,21 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - -
      - 0 router markers, 0 antenna nets
      - 8 registers moved to 7 leaves; pairs worst 0.095 ns at fast (c06: 2 over, 0.103 ns), clock report meets its targets
+   * - c06 at ecf49a5
+     - c06's flow from a clean clone of commit ecf49a5, make signoff-compact (runs/c07_release_run.rst, Reproduction of c06)
+     - GDS, sign-off command, own checks, views
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - SIGNOFF PASS (29, record included)
+     - every database c06's bit for bit but groute.odb (same figures); 2 pairs at 0.103 ns as in c06
+   * - c07
+     - derivative's release run: clean clone of commit b1db6c7 with the pair stage, make signoff-compact (runs/c07_release_run.rst)
+     - GDS, sign-off command, own checks, views
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - SIGNOFF PASS (29, record included); 0 router markers, antennas pass
+     - every own check passes: pairs worst 0.095 ns at fast; 1.61% hold buffers; rtl a full proof; views and their self-tests pass

@@ -8,11 +8,11 @@ Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outli
 
 ![csi_top routed (r17, the databases of release 1.0): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r17_final.png)
 
-![csi_top_compact routed (run c06, the database of release 1.1), colours as above](runs/img/c06_final.png)
+![csi_top_compact routed (run c07, the database of release 1.1; drawn from c07 it is byte for byte c06's picture), colours as above](runs/img/c06_final.png)
 
 ## Status
 
-**Release 1.1 is the commit that adds runs/release_1.1.rst** (`git log -- runs/release_1.1.rst`); its build and sign-off inputs are those of commit e7e1e94, on which the release run was made, with the derivative's row in runs/signoff.csv and the parasitics view check of commit affce81 added. Its database is that of run c06 (runs/c06_release_run.rst): `make signoff-compact` in a clean clone built on a new machine from an empty build folder. The sign-off command passed every check on it but `record`, which needs the derivative's row in runs/signoff.csv; the command's run with `--record` on the same database gives **SIGNOFF PASS for csi_top_compact**, and that row is committed. Setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof. Of the project's own checks, scan shift, the reset check, the clock targets at slow and the hold-buffer area pass; 2 of 4,663 back-to-back register pairs are 3 ps over 0.1 ns at fast (the tree's open item, tb/pending). Every hand-off view of the derivative passes its check, after the parasitics view check learned that the spare cells' outputs are open by design (it had failed on them in the release run), and each view check fails on its spoiled copy. Release 1.0 still builds: on the new machine a clean clone rebuilt both revisions to release 1.0's databases bit for bit, and the ECO stage of release 1.1 gives the base's the same SHA-256 (runs/release_1.0_rebuild.rst).
+**Release 1.1 is the commit that adds runs/c07_release_run.rst** (`git log -- runs/c07_release_run.rst`); its build and sign-off inputs are those of commit b1db6c7, on which the release run was made (runs/release_1.1.rst). Its database is that of run c07: one `make signoff-compact` in a clean clone with an empty build folder and an empty HOME, which built the derivative from the RTL to GDS and gave **SIGNOFF PASS for csi_top_compact** (29 checks, `record` against the committed row included), with setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean and rtl a full proof. Every own check passes: scan shift, the reset check, the area, and the clock targets at slow, typ and fast, the back-to-back pairs included (worst 0.095 ns, after the derivative's pair stage, flow/pairs.tcl). Every hand-off view passes its check, the input trace included, and each view check fails on its spoiled copy. It replaces an earlier record of release 1.1 (commit 15560f8, run c06), which had two pairs at 0.103 ns and a release run put together from two clones. Release 1.0 still builds: a clean clone rebuilt both revisions to release 1.0's databases bit for bit (runs/release_1.0_rebuild.rst), and with release 1.1's flow the base's finish, which it reruns, writes release 1.0's final.odb and final.def again (runs/release_1.1.rst).
 
 **Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
@@ -23,16 +23,16 @@ The RTL is frozen since commit 56a2256, with the outline: a core of 2,304.00 x 1
 
 ## Targets
 
-Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The derivative's figures come from its release run c06 (the sign-off command's run, make compact-checks and the ECO stage's report), except where a cell names another run.
+Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The derivative's figures come from its release run c07 (the sign-off command's run, make compact-checks and the ECO stage's report), except where a cell names another run; c07's databases are c06's up to the post-route ECO stage, and its sign-off figures c06's to the picosecond but for the pair stage's clock wires.
 
-| target | specification | csi_top | csi_top_eco | csi_top_compact (c06) | source |
+| target | specification | csi_top | csi_top_eco | csi_top_compact (c07) | source |
 |---|---|---|---|---|---|
 | core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.135 ns, no failing endpoint | WNS +0.183 ns, no failing endpoint | WNS +0.099 ns at slow, no failing endpoint (c04 -0.029 ns, c05 -0.010 ns) | sign-off slack, r17 and r17 ECO |
 | hold | base 40 ps, ECO 60 ps of uncertainty at every corner and mode | met in func and shift at every corner, worst +0.005 ns (fast) | met in func and shift at every corner at 60 ps, worst +0.010 ns (fast) | 60 ps in func and shift at every corner, worst +0.012 ns (fast) | sign-off slack, r17 and r17 ECO |
 | data transition | base 1.0 ns, ECO 0.75 ns | met; 1 net with a pin over 0.75 ns | met at 0.75 ns | met at 0.75 ns (c04 and c05 sign-off had 2 pins at 0.773 ns) | sign-off electrical; make eco-estimate, r17 |
 | clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.102 ns at slow; the command's 64.6 ps at typ | worst clock pin 0.102 ns at slow; the command's 64.4 ps at typ | worst clock pin 0.098 ns, clock net 0.198 ns at slow; the command's 61.4 ps at typ | make clock-report and sign-off clocks, r17 and r17 ECO |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.688 to 2.113 ns, skew 0.425 ns; fab_clk 1.911 to 1.979 ns, skew 0.068 ns | core_clk 1.688 to 2.108 ns, skew 0.420 ns; fab_clk 1.910 to 1.977 ns, skew 0.068 ns (tree kept) | core_clk 1.698 to 2.236 ns, skew 0.539 ns; fab_clk 1.985 to 2.098 ns, skew 0.113 ns | make clock-report, r17 and r17 ECO |
-| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | 2 of 4,663 pairs over, worst 0.103 ns (open); c02 none over | make clock-report, r17 and r17 ECO |
+| back-to-back pairs | at most 0.1 ns of skew at fast | 32 of 4,663 pairs over, worst 0.133 ns (open) | 32 pairs over, worst 0.132 ns (open, the base's tree) | none over, worst 0.095 ns (pair stage; c06 without it: 2 over, 0.103 ns) | make clock-report, r17 and r17 ECO |
 | port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.185 ns) pass | as the base; sdc, constrained and clocks pass | held by the SDC; sdc, constrained and clocks (port skew 0.264 ns) pass | sign-off, r17 and r17 ECO |
 | hold buffers | under 8% of cell area | 1.67% | 1.72% (the ECO's 101 delay cells counted) | 1.61% | make area, r17 and r17 ECO |
 | throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles | unchanged | 5,617 cycles | bench, r17 sign-off |
@@ -49,20 +49,18 @@ Each figure names the run that made it. Runs are listed in runs/runs.rst, each w
 | coverage | 90% of lines and branches | 99.46% of lines, 98.85% of branches | unchanged RTL | 99.46% of lines, 98.85% of branches | sign-off coverage, r17 |
 | gate-level simulation | every bench run on both netlists | passes | passes | passes | sign-off gatesim, r17 and r17 ECO |
 | ECO size | at most 4% of the base's instances added, resized or moved | - | 296 of 86,513 (0.34%): 224 added, 72 resized, 0 moved, 0 removed | - | eco_changes.txt, make eco-count, r17 ECO |
-| spare cells | about 1% of cell area, a group within about 150 um of every register | - | - | 124 groups, 14,174 um2 (1.05% of the other cells), worst register 135.8 um (c06 placement, floorplan check) | floorplan check, c04 |
+| spare cells | about 1% of cell area, a group within about 150 um of every register | - | - | 124 groups, 14,174 um2 (1.05% of the other cells), worst register 135.8 um (c06 and c07 placement, floorplan check) | floorplan check, c04 |
 
 ## Open items
 
 The rows are listed in tb/pending (the list beside the locked testbench; an own check's row by name).
 
-- Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
+- Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The derivative meets the target with its pair stage, which release 1.0's flow does not have. The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
 - Release 1.0 only: the `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note). This is release 1.0's netlist: the 44 are flops whose data ABC proves constant, and the derivative's synthesis, which maps flops after ABC, drops them and makes the check a full proof (runs c03 and c06).
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
 
-- Back-to-back pairs, csi_top_compact (the same tree design): 2 of 4,663 pairs are over 0.1 ns at fast, worst 0.103 ns (g_branch[0].u_nbi_detector.power_13[3] to power_14[3], run c06); run c02 of the derivative had none over (worst 0.097 ns). Listed in the same row as the base's.
-- csi_top_compact, branch input paths: the worst setup path is still a sideband input (``br_index[10]`` to ``g_branch[0].u_hist.macro_read``, +0.099 ns at slow, run c06), whose last net runs round the history SRAM column. The plan asked that the derivative keep this path short by placement; the flow places the sequencer's decode where the placer puts it and closes the path with the post-route ECO stage, so it is not kept short, and it stays the first path that a later increase of the chip's input delay breaks (plan, Branch input paths).
-- csi_top_compact: the own checks' clock report, scan shift, reset check and area ran on c06 in the release run; the back-to-back pair target above is its one miss.
+- csi_top_compact, branch input paths: the worst setup path is still a sideband input (``br_index[10]`` to ``g_branch[0].u_hist.macro_read``, +0.099 ns at slow, run c07), whose last net runs round the history SRAM column. The plan asked that the derivative keep this path short by placement. Run t17 fenced the sequencer's decode beside the sideband pins: the history legs became a third as long with no gain, and the persistence and sequencer legs lost up to 1.16 ns (worst sideband path -0.056 ns at the clock tree stage against +0.179 ns), because the path is set by the decode's depth more than by its wire. The decode stays where the placer puts it, so the path is not kept short, and it stays the first path that a later increase of the chip's input delay breaks (plan, Branch input paths).
 - csi_top_compact: the own clock check on a clock-tree database estimates unrouted wires with the platform's generic RC, not the flow's fitted figures, and read 55 pairs over 0.1 ns on c02's tree where the routed database had none (runs/c02_first_layout.rst).
 
 ## Use
@@ -79,7 +77,7 @@ Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 | `make eco-checks` | scan shift, the clock targets and hold-buffer area on the ECO revision, and its changed-instance count against 4% of the base's instances (`eco-count`, with `eco-count-selftest`) |
 | `make views`, `make views-eco`, `make views-selftest` | the hand-off views of each revision (GDS, netlists, LEF abstract, Liberty and SPEF at slow and fast, SDC per mode), each checked against what it was made from; the self-test spoils each view and must see its check fail |
 | `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database, with the level's own targets (`LEVEL=csi_top_compact` for the derivative) |
-| `make compact`, `make signoff-compact` | the derivative: the same stage scripts with its settings (mk/levels.mk) into build/csi_top_compact/, then the spare list; `signoff-compact` adds the whole `signoff run` with signoff/csi_top_compact.toml, the own checks (`compact-checks`: scan shift, reset check, clock targets, hold-buffer area) and the views (`views-compact`) |
+| `make compact`, `make signoff-compact` | the derivative: the same stage scripts with its settings (mk/levels.mk) into build/csi_top_compact/, with its back-to-back pair stage (flow/pairs.tcl) between the post-route ECO stage and the finish, then the spare list; `signoff-compact` adds the whole `signoff run` with signoff/csi_top_compact.toml, the own checks (`compact-checks`: scan shift, reset check, clock targets, hold-buffer area) and the views (`views-compact`) |
 | `make LEVEL=csi_top_compact place` (or any stage) | one stage of the derivative |
 | `signoff run signoff/csi_top_compact.toml -D build=build/csi_top_compact --record` | writes the derivative's figures to runs/signoff.csv, which the command's `record` check compares in every later run; rerun and commit it when a release changes the derivative's database |
 
