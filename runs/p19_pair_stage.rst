@@ -45,7 +45,8 @@ The project's clock report on the stage's database (own extraction, fast)::
 Every pair is within the 0.1 ns budget (0.103 ns in c06), with insertion and skew as in
 c06. The leaf means that the stage predicts from are a few picoseconds off the arrival of
 a moved register, so three pairs stay between 0.090 and 0.095 ns. An earlier trial on the
-final database, with two registers moved by hand to copy 2's leaf, read the same setup
+final database, a script that moved only the two registers of the failing pairs to copy
+2's leaf, read the same setup
 (+0.099 ns at slow) and hold (+0.012 ns at fast) as c06 on the flow's extraction. The
 stage's database was not taken through the finish and the sign-off command here; the
 release run does that (runs/release_1.1.rst). No cell is added, resized or moved, so the
