@@ -12,7 +12,7 @@ Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outli
 
 ## Status
 
-**Release 1.1 is the commit that adds runs/c07_release_run.rst** (`git log -- runs/c07_release_run.rst`); its build and sign-off inputs are those of commit b1db6c7, on which the release run was made (runs/release_1.1.rst). Its database is that of run c07: one `make signoff-compact` in a clean clone with an empty build folder and an empty HOME, which built the derivative from the RTL to GDS and gave **SIGNOFF PASS for csi_top_compact** (29 checks, `record` against the committed row included), with setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean and rtl a full proof. Every own check passes: scan shift, the reset check, the area, and the clock targets at slow, typ and fast, the back-to-back pairs included (worst 0.095 ns, after the derivative's pair stage, flow/pairs.tcl). Every hand-off view passes its check, the input trace included, and each view check fails on its spoiled copy. It replaces an earlier record of release 1.1 (commit 15560f8, run c06), which had two pairs at 0.103 ns and a release run put together from two clones. Release 1.0 still builds: a clean clone rebuilt both revisions to release 1.0's databases bit for bit (runs/release_1.0_rebuild.rst), and with release 1.1's flow the base's finish, which it reruns, writes release 1.0's final.odb and final.def again (runs/release_1.1.rst).
+**Release 1.1 is commit 12a9764**, the commit that adds runs/c07_release_run.rst; its build and sign-off inputs are those of commit b1db6c7, on which the release run was made (runs/release_1.1.rst). Its database is that of run c07: one `make signoff-compact` in a clean clone with an empty build folder and an empty HOME, which built the derivative from the RTL to GDS and gave **SIGNOFF PASS for csi_top_compact** (29 checks, `record` against the committed row included), with setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean and rtl a full proof. Every own check passes: scan shift, the reset check, the area, and the clock targets at slow, typ and fast, the back-to-back pairs included (worst 0.095 ns, after the derivative's pair stage, flow/pairs.tcl). Every hand-off view passes its check, the input trace included, and each view check fails on its spoiled copy. It replaces an earlier record of release 1.1 (commit 15560f8, run c06), which had two pairs at 0.103 ns and a release run put together from two clones. Release 1.0 still builds: a clean clone rebuilt both revisions to release 1.0's databases bit for bit (runs/release_1.0_rebuild.rst), and with release 1.1's flow the base's finish, which it reruns, writes release 1.0's final.odb and final.def again (runs/release_1.1.rst).
 
 **Release 1.0 is commit 4bf97b2** and its `make signoff` run (runs/release_1.0.rst). Both revisions were built from a clean clone with an empty build folder, and the sign-off command gives **SIGNOFF PASS for csi_top and for csi_top_eco** on them. The project's own checks pass on both but one: 32 back-to-back register pairs are over the 0.1 ns skew target at fast, worst 0.133 ns (open, tb/pending). Every hand-off view of both revisions passes its check. The released databases are bit for bit those of runs r17 and r17 ECO, so the figures below name those runs.
 
