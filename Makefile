@@ -132,6 +132,8 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/views.mk
 include mk/compact.mk
+include mk/compact_eco.mk
+include mk/compact_eco_cases.mk
 
 # WHOLE SIGN-OFF
 # Both revisions from the same build, in two chains side by side once the base's final
@@ -174,12 +176,13 @@ own-checks:
 # CONTINUOUS INTEGRATION
 # The function checks and the model's self-checks, then for the base and the derivative
 # side by side the flow to placement, the early sign-off on the placed database and the
-# floorplan and scan check with the level's own targets.
-.PHONY: ci ci-function ci-level ci-base ci-compact
+# floorplan and scan check with the level's own targets. Beside them, the metal-only
+# ECO's patched model, its cases and its design and bench checks on the patched RTL.
+.PHONY: ci ci-function ci-level ci-base ci-compact ci-compact-eco
 CI_THREADS ?= 7
 
 ci: ci-function
-	$(MAKE) -j2 ci-base ci-compact
+	$(MAKE) -j3 ci-base ci-compact ci-compact-eco
 
 ci-level: place early check-floorplan
 
@@ -188,6 +191,11 @@ ci-base:
 
 ci-compact:
 	$(COMPACT) ci-level THREADS=$(CI_THREADS)
+
+ci-compact-eco: eco-source
+	python3 -m unittest discover -s $(COMPACT_ECO_SOURCE)/model -p 'test_*.py'
+	$(MAKE) eco-cases-selftest
+	$(SIGNOFF) run signoff/csi_top_compact_eco.toml --only design,bench --out build/signoff-ci-eco -j 2
 
 ci-function:
 	python3 -m unittest discover -s model -p 'test_*.py'

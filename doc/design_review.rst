@@ -262,3 +262,53 @@ The derivative (plan, Derivative csi_top_compact) was read the same way, against
      - minor
      - The derivative moves a register of each pair over 0.09 ns to a leaf below a gate with the same enable whose arrival matches, on the routed database with the flow's extraction at fast (flow/pairs.tcl), connections only. The base keeps its released flow, and its pairs stay open (tb/pending).
      - run p19 (worst pair 0.095 ns at fast); release run of release 1.1 (runs/release_1.1.rst)
+
+Metal-only ECO csi_top_compact_eco
+----------------------------------
+
+The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) was read the same way. Six faults were found in the plan (R21 to R26), and the plan was changed as the table says. R27 is a limit of the locked testbench on the new revision, and it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21
+     - The new rule changes expected words in every replay case (2,809 of 9,984 trusted words in workload, 4,504 of 11,232 in nbi, 536 of 2,555 in errors). The locked testbench reads each case's stimulus and expected words from the project by name, so a patch applied to a copy is never seen, and the ECO's bench, gatesim and mutants checks would fail. Writing the new words over the released files breaks release 1.1's sign-off.
+     - serious
+     - The ECO's bench runs have cases of their own (rev1_workload, rev1_modes, rev1_errors, rev1_settings, rev1_nbi, rev1_bist_reset) with expected words from the patched model, listed in the ECO's own design description. The testbench and release 1.1's cases are not changed.
+     - the ECO's sign-off bench, gatesim and mutants runs on the rev1 cases; release 1.1's sign-off on its own cases
+   * - R22
+     - The ECO must start from the database that went to masks, but no record held a hash of release 1.1's final.odb, final.def or final.gds, and the frozen check compares only with its own start. A rebuilt start that differs from the masks passes the base-layer check and still gives metal masks that do not fit the wafers.
+     - serious
+     - The Release 1.1 record carries the SHA-256 of the three files, the ECO's make stops when its start differs from them, and the frozen table's start is that database.
+     - the ECO's start check, which stops make when release 1.1's final.odb, final.def or final.gds differ from the SHA-256 in the release record, seen to fail once on a changed start
+   * - R23
+     - With the registers unchanged, ID and CONFIG read the same on release 1.1 and 1.2, while release 1.1 keeps the old rule. In the nbi case 27% of trusted words carry combined weight 0 under the old rule against 5% under the new one, so a chip set up for the new meaning on a release 1.1 part would erase about a quarter of its carriers with nothing to show why.
+     - serious
+     - CONFIG[11:8] REVISION reads 1 in csi_top_compact_eco and 0 in every earlier revision, made from spare gates on CONFIG's decode. The integration notes give the meaning of weight 0 on each revision.
+     - the rev1_erasure case reading REVISION; the equivalence checks (rtl, equiv) on the patched RTL
+   * - R24
+     - Only 8 spare groups lie within 150 um of the 26 changed registers, in two clusters, with 8 NOR2 against about 10 needed. The plan's NAND and inverter pair for a NOR gives an AND.
+     - minor
+     - The patch is written for the kinds at hand: a NOR is the pair with both inputs inverted, and a mux with a tied input serves as AND or OR. Groups up to about 300 um away are used, since setup slack at the changed registers is above 4 ns at slow.
+     - the spare-use table and the slack at slow in the ECO's run record
+   * - R25
+     - The clock tree stage sets dont_touch on every spare gate, so reconnecting one stops with ODB-0370.
+     - minor
+     - The ECO clears dont_touch on the spares that it uses and sets it again.
+     - the ECO's run record
+   * - R26
+     - No locked limits file carried the ECO level's name, and the plan counted TopMetal2 as part of the block's grid, which uses Metal1, Metal5 and TopMetal1.
+     - minor
+     - The ECO level's limits are locked with the derivative's. TopMetal1 keeps its shapes and TopMetal2 stays empty.
+     - ``signoff lock``; the frozen check's layers
+   * - R27
+     - The locked testbench's ahb run (``+test=ahb``) compares CONFIG with 0x00000045 on every revision, so on csi_top_compact_eco it fails at its four CONFIG reads while everything else in it passes. Its workload figures (symbol cycles, latency, window taps) are printed only by a run named workload, which the ECO cannot use because its expected words differ.
+     - minor
+     - Open. The ahb run stays in the ECO's bench list and is listed open with this reason. REVISION is checked by rev1_erasure, and throughput by the rev1 cases, which keep the cycle of every word of release 1.1's cases.
+     - the ECO's bench: ahb failing only at its CONFIG reads; rev1_erasure (REVISION); the rev1 cases (word cycles)

@@ -616,3 +616,29 @@ csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip
        - 0.95 to 1.13, 0.96 to 1.02, 1.19 to 1.24
 
   The clock-tree arcs of the models put ``core_clk`` at 1.53 to 2.04 ns and ``fab_clk`` at 1.79 to 1.90 ns at slow, and 0.68 to 0.85 ns and 0.75 to 0.79 ns at fast. The sideband needs up to 2.69 ns of setup at the pin at slow (release 1.0: 2.73 ns), about 3 ns more than the branch data, because it meets the sequencer's decode before its first register (Inputs that meet logic).
+
+Metal-only ECO csi_top_compact_eco
+----------------------------------
+
+csi_top_compact_eco (release 1.2) is csi_top_compact on release 1.1's base layers, with spare gates reconnected in metal (plan, Metal-only ECO csi_top_compact_eco). Ports, pins, outline, supplies, clock tree, latency, throughput and every register but CONFIG are release 1.1's, so the derivative's pin map and supplies above hold for it. Its netlist, parasitics, timing models and GDS are its own, and its run record gives its timing.
+
+It changes what a weight of 0 means. In every earlier revision a weak carrier can give a combined weight of 0, and a weak branch a branch weight of 0. In csi_top_compact_eco the lower clamp is 1, so 0 is kept for erasures and for carriers that are not trusted (csi_top interface, CSI output). The chip cannot tell the revisions apart by ID, which reads 0x43534930 on every revision, so it reads CONFIG.REVISION (bits 11:8) once at start, after the first AHB transfer is allowed (Resets above), and treats the weights as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - revision
+     - REVISION (CONFIG)
+     - combined weight 0
+     - branch weight 0
+   * - csi_top, csi_top_eco, csi_top_compact
+     - 0 (0x00000045)
+     - may be a weak carrier, so it must not be taken as an erasure flag
+     - an erased or weak branch, or the carrier not trusted
+   * - csi_top_compact_eco
+     - 1 (0x00000145)
+     - every branch erased, or the carrier not trusted, so it may flag the carrier's bytes as erasures for the outer decoder
+     - an erased branch, or the carrier not trusted
+
+A carrier that is not trusted (warm-up, errors, March runs) gives 0 in every field on every revision. With REVISION 0 the outer decoder must not mark erasures from the combined weight, because weak carriers are far more common than narrowband interferers and would use up the 16 erasures that RS(204,188) corrects in a packet.

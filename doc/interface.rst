@@ -148,6 +148,33 @@ A core reset clears the output registers at once, so ``csi_valid`` is 0 from the
 
 The combiner's delay line must take the CSI word LATENCY cycles after its carrier, which is within the 36 cycles (plus 3 for every two added taps) that the specification allows.
 
+The weights follow the rule of the revision, which CONFIG.REVISION gives (Registers). D_b is the SNR code of branch b and S the combined SNR code, both defined in the plan (Weights). Only the lower clamp differs between the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - output
+     - REVISION 0 (csi_top, csi_top_eco, csi_top_compact)
+     - REVISION 1 (csi_top_compact_eco)
+   * - every field, carrier not trusted
+     - 0
+     - 0
+   * - ``csi_weight{b}``, branch b erased
+     - 0
+     - 0
+   * - ``csi_weight{b}``, otherwise
+     - min(max((D_b - CSI_OFFSET) >> CSI_STEP, 0), 31)
+     - min(max((D_b - CSI_OFFSET) >> CSI_STEP, 1), 31)
+   * - ``csi_combined``, all four branches erased
+     - 0
+     - 0
+   * - ``csi_combined``, otherwise
+     - min(max((S - COMB_OFFSET) >> COMB_STEP, 0), 63)
+     - min(max((S - COMB_OFFSET) >> COMB_STEP, 1), 63)
+
+In REVISION 1 a weight of 0 is therefore sent only for an erased branch, for a carrier whose four branches are all erased, or for a carrier that is not trusted. In REVISION 0 a weak branch or carrier can also give 0.
+
 Memory test
 -----------
 
@@ -177,8 +204,8 @@ Registers are 32 bits wide at word addresses in a 4 KB window (``ahb_haddr[11:2]
    * - 0x004
      - CONFIG
      - RO
-     - 0x00000045
-     - [3:0] WINDOW_TAPS, [7:4] branches (4)
+     - 0x00000045 (REVISION 0), 0x00000145 (REVISION 1)
+     - [3:0] WINDOW_TAPS, [7:4] branches (4), [11:8] REVISION
    * - 0x008
      - CTRL
      - RW
@@ -235,7 +262,7 @@ Registers are 32 bits wide at word addresses in a 4 KB window (``ahb_haddr[11:2]
      - 0
      - flagged carriers in segment s of the last symbol that completed it: [7:0] branch 0, [15:8] branch 1, [23:16] branch 2, [31:24] branch 3
 
-Coefficients above C(WINDOW_TAPS-1)/2 are stored but not used. The CONFIG value is for the 5 taps built.
+Coefficients above C(WINDOW_TAPS-1)/2 are stored but not used. The CONFIG values are for the 5 taps built. REVISION names the weight rule (CSI output). It reads 0 in csi_top, csi_top_eco and csi_top_compact and 1 in csi_top_compact_eco, and like the rest of CONFIG it is read-only. ID reads the same on every revision.
 
 STATUS.SYMBOL is set when a symbol's last carrier is live (plan, Sequencing). STATUS.WARM is set when the fourth warm-up symbol completes. STATUS.BIST is set when a March run ends. ``ahb_irq`` is 1 when any bit of STATUS AND IRQ_ENABLE is 1. The level passes a two-stage ``fab_clk`` synchronizer, so it follows STATUS within three fabric cycles. STATUS.ERROR is set in the same cycle as any ERROR_CAUSE bit, and the two registers are cleared independently.
 

@@ -167,6 +167,8 @@ The differences D_b - CSI_OFFSET and S - COMB_OFFSET are formed at full width (1
 
 T, from i = 0: 16, 14, 12, 11, 9, 8, 7, 6, 5, 4, 4, 3, 3, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0.
 
+These are the rules of csi_top, csi_top_eco and csi_top_compact (CONFIG.REVISION 0). csi_top_compact_eco raises the lower clamp of both weights to 1 and keeps 0 for erasures (Metal-only ECO csi_top_compact_eco below).
+
 Sequencing
 ----------
 
@@ -608,3 +610,105 @@ A spare group holds a two-input NAND, a two-input NOR, an inverter, a buffer and
 - Spare flops hang on the core clock like free-running registers, so the tree builder puts them on free leaves. Scan stitching puts each next to the register nearest to it, so their scan hops are short and the chains stay within 2%.
 - The clock tree stage sets dont_touch on the spare gates once the tree is built and the ties are shared. The spare flops stay free like every register: their scan enable and scan data nets are still repaired later (scan enable buffers, shift-mode hold cells), and the resizer stops on a dont_touch load pin (RSZ-3006). It never removes a register.
 - make writes the spare list (name, cell, origin) from the final database (``make spare-list``), and the integration notes summarize it.
+
+Metal-only ECO csi_top_compact_eco
+----------------------------------
+
+csi_top_compact_eco (release 1.2) is the derivative with two functional changes made in metal alone, on its spare gates: weight 0 is kept for erasures, and CONFIG gains a read-only REVISION field. Latency, throughput, ports, pins, settings, the outline and the clock tree are release 1.1's. The level has the top module ``csi_top``, the derivative's limits, and its own sign-off configuration and design description, which read the RTL and the reference model with the patches in eco/ applied to a copy. Release 1.0's two revisions have no spares and release 1.1 is already on masks, so all three keep the rule of Weights above.
+
+Why weight 0 is reserved
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's outer decoder takes a combined weight of 0 as an erasure flag. The bytes that such a carrier carries are marked as erasures for the RS(204,188) decoder, which corrects at most 8 byte errors or 16 erasures in a packet. The chip's combiner likewise counts a branch of weight 0 as absent. Under the earlier rule a carrier that is only weak also gives 0, and weak carriers are far more common than narrowband interferers, so they would use up a packet's erasure budget. In the new revision a branch weight of 0 therefore means an erased branch, and a combined weight of 0 four erased branches, or in either case a carrier that is not trusted.
+
+Rule
+~~~~
+
+For a trusted carrier::
+
+    weight_b = 0                                                 when branch b is erased
+    weight_b = min(max((D_b - CSI_OFFSET) >> CSI_STEP, 1), 31)   otherwise
+
+    combined = 0                                                 when S is erased (all four branches erased)
+    combined = min(max((S - COMB_OFFSET) >> COMB_STEP, 1), 63)   otherwise
+
+A carrier that is not trusted still gives 0 in every field. D_b, S, the offsets and the steps are those of Weights above, and only the lower clamp moves from 0 to 1. So the combined weight is at least 1 unless all four branches are erased.
+
+Revision field
+~~~~~~~~~~~~~~
+
+CONFIG[11:8] is a read-only field REVISION, from which the chip's software selects the meaning of weight 0. It reads 0 in csi_top, csi_top_eco and csi_top_compact, where these bits were always 0, and 1 in csi_top_compact_eco. It is made from spare gates beside the read-data registers, on the address decode that CONFIG already uses. ID does not change.
+
+Method
+~~~~~~
+
+We start from release 1.1's final database, never from a rebuild that might differ from the masks. Such a start would pass the frozen check, which compares only with its own start, and still give metal masks that do not fit the wafers. The ECO's make target therefore compares the start's final.odb, final.def and final.gds with the SHA-256 in the Release 1.1 record and stops when one differs. Release 1.1's RTL, scripts, cases and databases stay as they are.
+
+- Only spare gates are reconnected: two-input NAND and NOR, inverter, buffer and two-input mux. The change adds no state, so the spare flops stay as they are.
+- The clock tree stage set dont_touch on every spare gate. The ECO clears it on the spares that it uses and sets it again when they are connected.
+- Only the nets whose pins change are routed again.
+- No cell is added, removed, resized or moved. Fillers, taps and ties keep their masters, places and orientations.
+- A hold miss on a new path is repaired with a spare buffer. Diodes are base-layer cells, so a rerouted net that breaks the antenna ratio is repaired by a layer change in its route.
+- TopMetal1, the grid's top layer, keeps its shapes, and TopMetal2 stays empty because it belongs to the chip.
+- Timing is the derivative's: setup at slow with 0.26 ns uncertainty and 5% OCV, hold to 60 ps in func and shift at every corner, and 0.75 ns transition.
+
+The sign-off configuration's frozen table holds the base layers, ports, pins and their order, the outline, the clock tree and every shape on TopVia1, TopMetal1, TopVia2 and TopMetal2 against release 1.1's database. Its goals allow no cell added, removed, resized or moved.
+
+Spare budget
+~~~~~~~~~~~~
+
+We count the gates from the logic that each change needs on release 1.1's netlist. In a weight unit the new rule needs a zero test of the clamped value, ahead of the gate that forces an erased branch to 0, and a mux with one input tied that forces bit 0 to 1 when the test holds. In the combiner an erased S and a low one both clamp to 0, so its zero test also takes the all-erased flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - change
+     - gates
+     - registers
+   * - branch weight unit (zero test of 5 bits, mux onto bit 0), each of four
+     - about 5
+     - 5
+   * - combiner (zero test of 6 bits and the all-erased flag, mux onto bit 0)
+     - about 7
+     - 6
+   * - REVISION (bit 8 of the read data on CONFIG's decode)
+     - 2 or 3
+     -
+   * - total
+     - about 30
+     - 26
+
+The 124 spare groups hold 620 gates, so the ECO uses about 5% of them. Nearness matters more than the count. The 26 weight and combined registers have 8 spare groups within 150 um, in two clusters (branches 0 and 1 and the combiner reach one, branches 2 and 3 the other), and 15 within 250 um. About ten NOR2 are needed against the eight nearby, so the patch is written for the kinds at hand:
+
+- A NOR is a NAND and inverter pair with both inputs inverted. The pair alone gives an AND.
+- A mux with one input tied serves as an AND or an OR.
+
+Setup slack at the 26 D pins is +4.1 to +4.8 ns at slow in release 1.1, so groups up to about 300 um away cost no timing. The ECO's run record gives the spares used, the nets routed again and their slack at slow.
+
+Masks
+~~~~~
+
+Only the metal and via layers on which signal routing lies can change, which is Metal1 to Metal5 and Via1 to Via4 at most. The ECO's run record lists exactly the layers that changed, and these are the masks of release 1.2. TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer do not change.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked and reads each case's stimulus and expected words by name. The new rule changes words in every replay case, so the ECO's bench runs have their own cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - case
+     - content
+   * - rev1_workload, rev1_modes, rev1_errors, rev1_settings, rev1_nbi, rev1_bist_reset
+     - the stimulus of the released case of the same name without the prefix, with expected words from the patched model
+   * - rev1_erasure
+     - trusted carriers whose SNR lies below the offsets, with one, three and four branches erased, and a CONFIG read. It must fail on release 1.1's RTL and pass on the patched RTL and on the ECO's netlist.
+
+- Release 1.1's cases are not touched, and its sign-off still runs on them.
+- Every rev1 case expects each word in the cycle of release 1.1's case, which shows that latency and throughput did not change. The testbench prints its workload figures only in a run named workload, which the ECO cannot use.
+- The ahb run stays in the ECO's bench list. It compares CONFIG with 0x00000045 on every revision, so it fails at its four CONFIG reads on this revision (design review, R27). rev1_erasure checks REVISION instead.
+- Equivalence compares the ECO's final netlist with the patched RTL (rtl) and with a synthesis of the patched RTL at the derivative's settings (equiv). Coverage and mutants run on the patched RTL.
+- Scan shift, the reset check and the clock targets run on the ECO's database, whose clock arrivals must be release 1.1's.
