@@ -126,9 +126,11 @@ views-compact-eco:
 	  VIEWS_SIGNOFF=$(COMPACT_ECO_SIGNOFF_OUT)
 
 # Every register's clock arrival at fast on the ECO's database and on release 1.1's, each
-# with the flow's extraction, and a self-test with one arrival moved by 10 ps.
+# with the flow's extraction, and a self-test with one arrival moved by 10 ps. The tree's
+# cells and sinks are frozen, but new wires couple to its leaf nets and the router may
+# move a leaf wire beside them, which moves arrivals by a few picoseconds.
 ECO_ARRIVALS := $(COMPACT_ECO_BUILD)/start.arrivals $(COMPACT_ECO_BUILD)/eco.arrivals
-ARRIVAL_TOLERANCE := 0.001
+ARRIVAL_TOLERANCE := 0.005
 
 eco-arrivals:
 	$(COMPACT_ECO_ENV) PAIR_ODB=$(COMPACT_ECO_START)/final.odb PAIR_SPEF=$(COMPACT_ECO_START)/final_fast.spef \
