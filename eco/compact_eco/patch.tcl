@@ -108,14 +108,17 @@ dict set targets $bit0 combined_bit0
 # REVISION
 # CONFIG[11:8] reads 1: bit 8 of the read data is forced while the address decode of
 # CONFIG is high, through a mux whose select and second input are both the decode. The
-# decode net is found on the netlist by eco/compact_eco/find_decode.py.
+# decode net is found on the netlist by eco/compact_eco/find_decode.py. Its gate lies
+# about 250 um from the read-data register, so a buffer beside the gate drives the way.
 set file [open $::env(ECO_DECODE)]
 set decode_name [string trim [read $file]]
 close $file
 set decode [$block findNet $decode_name]
 if {$decode eq "NULL"} { error "patch: no net $decode_name" }
 set read_bit [register "bus_rdata\[8\]"]
-plan_gate revision_bit8 mux [list A0 [pin_net $read_bit D] A1 $decode S $decode] [list $read_bit]
+set decoder [[$decode getFirstOutput] getInst]
+plan_gate revision_decode buf [list A $decode] [list $decoder]
+plan_gate revision_bit8 mux [list A0 [pin_net $read_bit D] A1 @revision_decode S @revision_decode] [list $read_bit]
 dict set targets $read_bit revision_bit8
 
 # SPARE ASSIGNMENT
@@ -147,10 +150,12 @@ proc assign {gates limit} {
   return 1
 }
 
-set used {}
-foreach kind [lsort -unique [lmap {name item} $plan { lindex $item 0 }]] {
+# Returns the smallest distance for a kind and fills ::assigned with spare, gate and
+# distance.
+proc assign_kind {kind} {
+  global plan spares reach
   set gates {}
-  set candidates {}
+  set ::candidates {}
   set limits {}
   dict for {name item} $plan {
     lassign $item gate_kind inputs anchors
@@ -172,24 +177,68 @@ foreach kind [lsort -unique [lmap {name item} $plan { lindex $item 0 }]] {
         lappend limits $distance
       }
     }
-    dict set candidates $name [lsort -real -index 0 [lsort -dictionary -index 1 $list]]
+    dict set ::candidates $name [lsort -real -index 0 [lsort -dictionary -index 1 $list]]
   }
   set limits [lsort -real -unique $limits]
   set low 0
   set high [expr {[llength $limits] - 1}]
-  if {$high < 0 || ![assign $gates [lindex $limits $high]]} { error "patch: the $kind gates cannot all have a spare within $reach um" }
+  if {$high < 0 || ![assign $gates [lindex $limits $high]]} { return -1 }
   while {$low < $high} {
     set middle [expr {($low + $high) / 2}]
     if {[assign $gates [lindex $limits $middle]]} { set high $middle } else { set low [expr {$middle + 1}] }
   }
   assign $gates [lindex $limits $low]
-  dict for {spare gate} $holder {
-    foreach candidate [dict get $candidates $gate] {
-      if {[lindex $candidate 1] eq $spare} { dict set used $spare [list $gate [format %.1f [lindex $candidate 0]]] }
+  dict for {spare gate} $::holder {
+    foreach candidate [dict get $::candidates $gate] {
+      if {[lindex $candidate 1] eq $spare} { dict set ::assigned $kind $spare [list $gate [format %.1f [lindex $candidate 0]]] }
     }
   }
-  puts [format "patch: %d %s gates, every one within %.1f um of its registers" [llength $gates] $kind [lindex $limits $low]]
+  return [lindex $limits $low]
 }
+
+proc assign_all {} {
+  set ::assigned {}
+  set result {}
+  foreach kind [lsort -unique [lmap {name item} $::plan { lindex $item 0 }]] {
+    dict set result $kind [assign_kind $kind]
+  }
+  return $result
+}
+
+# There are fewer NOR2 than NOR functions near the registers. While the NOR gates reach
+# further than a spare group's pitch, the farthest NOR function becomes a mux and an
+# inverter: the mux passes its second input while that input is high, which makes an OR.
+set near [setting ECO_NEAR 150.0]
+while 1 {
+  set limits [assign_all]
+  if {[dict get $limits nor] >= 0 && [dict get $limits nor] <= $near} break
+  set farthest ""
+  dict for {spare item} [dict get $assigned nor] {
+    lassign $item gate distance
+    if {$farthest eq "" || $distance > $farthest_distance} {
+      set farthest $gate
+      set farthest_distance $distance
+    }
+  }
+  set trial $plan
+  lassign [dict get $plan $farthest] kind inputs anchors
+  dict set plan ${farthest}_or [list mux [list A0 [dict get $inputs A] A1 [dict get $inputs B] S [dict get $inputs B]] $anchors]
+  dict set plan $farthest [list inv [list A @${farthest}_or] $anchors]
+  set trial_limits [assign_all]
+  if {[dict get $trial_limits mux] < 0 || [dict get $trial_limits inv] < 0 \
+      || [dict get $trial_limits mux] > $near || [dict get $trial_limits inv] > $near} {
+    set plan $trial
+    set limits [assign_all]
+    break
+  }
+  puts "patch: $farthest made of a mux and an inverter"
+}
+dict for {kind limit} $limits {
+  if {$limit < 0} { error "patch: the $kind gates cannot all have a spare within $reach um" }
+  puts [format "patch: %d %s gates, every one within %.1f um of its registers" [dict size [dict get $assigned $kind]] $kind $limit]
+}
+set used {}
+dict for {kind items} $assigned { set used [dict merge $used $items] }
 set spare_of {}
 dict for {spare item} $used { dict set spare_of [lindex $item 0] $spare }
 
@@ -211,7 +260,7 @@ global_route -start_incremental
 dict for {name item} $plan {
   set inst [$block findInst [dict get $spare_of $name]]
   $inst setDoNotTouch 0
-  attach $inst [expr {[lindex $item 0] eq "mux" ? "X" : "Y"}] [odb::dbNet_create $block eco_$name]
+  attach $inst [expr {[lindex $item 0] in {mux buf} ? "X" : "Y"}] [odb::dbNet_create $block eco_$name]
 }
 dict for {name item} $plan {
   set inst [$block findInst [dict get $spare_of $name]]
@@ -307,3 +356,5 @@ foreach corner {slow fast} {
     [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_max_transition 0.75 [current_design]
+puts "patch: [sta::max_slew_violation_count] pins above 0.75 ns"
