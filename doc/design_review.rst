@@ -266,7 +266,7 @@ The derivative (plan, Derivative csi_top_compact) was read the same way, against
 Metal-only ECO csi_top_compact_eco
 ----------------------------------
 
-The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) was read the same way. Six faults were found in the plan (R21 to R26), and the plan was changed as the table says. R27 is a limit of the locked testbench on the new revision, and it stays open.
+The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) was read the same way. Six faults were found in the plan (R21 to R26), and the plan was changed as the table says. R27 is a limit of the locked testbench on the new revision, and it stays open. R28 was found by the ECO's sign-off run e03.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +295,8 @@ The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) 
    * - R24
      - Only 8 spare groups lie within 150 um of the 26 changed registers, in two clusters, with 8 NOR2 against about 10 needed. The plan's NAND and inverter pair for a NOR gives an AND.
      - minor
-     - The patch is written for the kinds at hand: a NOR is the pair with both inputs inverted, and a mux with a tied input serves as AND or OR. Groups up to about 300 um away are used, since setup slack at the changed registers is above 4 ns at slow.
-     - the spare-use table and the slack at slow in the ECO's run record
+     - The patch is written for the kinds at hand: a mux whose select is also its second input makes an OR, and with an inverter behind it a NOR. Each kind's gates take the spares within the smallest distance that serves them all, and the farthest NOR functions become a mux and an inverter (R28 bounds the distance).
+     - the spare-use table and the slack at the changed pins in runs e01 and c08
    * - R25
      - The clock tree stage sets dont_touch on every spare gate, so reconnecting one stops with ODB-0370.
      - minor
@@ -308,7 +308,12 @@ The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) 
      - The ECO level's limits are locked with the derivative's. TopMetal1 keeps its shapes and TopMetal2 stays empty.
      - ``signoff lock``; the frozen check's layers
    * - R27
-     - The locked testbench's ahb run (``+test=ahb``) compares CONFIG with 0x00000045 on every revision, so on csi_top_compact_eco it fails at its four CONFIG reads while everything else in it passes. Its workload figures (symbol cycles, latency, window taps) are printed only by a run named workload, which the ECO cannot use because its expected words differ.
+     - The locked testbench's ahb run (``+test=ahb``) compares CONFIG with 0x00000045 on every revision, so on csi_top_compact_eco it fails at its four CONFIG reads while everything else in it passes. The command measures coverage and draws mutants only when every run passes, so neither is judged on the ECO. The testbench's workload figures (symbol cycles, latency, window taps) are printed only by a run named workload, which the ECO cannot use because its expected words differ, so the goals on throughput and latency have no figure.
      - minor
-     - Open. The ahb run stays in the ECO's bench list and is listed open with this reason. REVISION is checked by rev1_erasure, and throughput by the rev1 cases, which keep the cycle of every word of release 1.1's cases.
-     - the ECO's bench: ahb failing only at its CONFIG reads; rev1_erasure (REVISION); the rev1 cases (word cycles)
+     - Open. The ahb run stays in the ECO's bench list, and the bench, gatesim, coverage, mutants and the two goals are listed open with this reason. REVISION is checked by rev1_erasure, and throughput and latency by the rev1 cases, which expect every word in its cycle of release 1.1's cases. Coverage and mutants are measured on the same bench without the ahb run (run e02, not a sign-off).
+     - the ECO's bench: ahb failing only at its CONFIG reads; rev1_erasure (REVISION); the rev1 cases (word cycles); run e02
+   * - R28
+     - The plan let the patch use groups up to about 300 um away because setup slack at the changed registers is above 4 ns. Distance costs transition instead: the D nets' own drivers and the spare gates are the smallest cells, and with gates up to 212 um away the sign-off run e03 found 17 pins over 0.75 ns at slow, the worst the CONFIG decode at 1.151 ns (a nor2_1 driving 350 um) and three weight D nets at 0.775 to 0.862 ns.
+     - serious
+     - Every gate stays within a group pitch (150 um) of its registers, the NOR functions that have no NOR2 that near are made of a mux and an inverter, and a spare buffer beside the decode's gate drives the way to the read-data register.
+     - runs e01 (trial 4: worst 0.659 ns on the flow's extraction) and e04; the electrical check of the release run c08

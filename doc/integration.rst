@@ -642,3 +642,5 @@ It changes what a weight of 0 means. In every earlier revision a weak carrier ca
      - an erased branch, or the carrier not trusted
 
 A carrier that is not trusted (warm-up, errors, March runs) gives 0 in every field on every revision. With REVISION 0 the outer decoder must not mark erasures from the combined weight, because weak carriers are far more common than narrowband interferers and would use up the 16 erasures that RS(204,188) corrects in a packet.
+
+The patch uses 31 of the 620 spare gates: 8 NOR2, 5 NAND2, 8 inverters, 9 muxes and 1 buffer, each within 139 um of the centre of the registers that it serves. runs/c09_spare_use.csv lists them with their functions and nets, and runs/c09_spares_left.csv the 713 spare cells left for a later change (589 gates and the 124 spare flops), both written by the patch script from the release database. Every cell, filler, tap and tie keeps its master and place, so the base layers are release 1.1's. The masks that change are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape (runs/c09_release_run.rst).

@@ -657,34 +657,44 @@ The sign-off configuration's frozen table holds the base layers, ports, pins and
 Spare budget
 ~~~~~~~~~~~~
 
-We count the gates from the logic that each change needs on release 1.1's netlist. In a weight unit the new rule needs a zero test of the clamped value, ahead of the gate that forces an erased branch to 0, and a mux with one input tied that forces bit 0 to 1 when the test holds. In the combiner an erased S and a low one both clamp to 0, so its zero test also takes the all-erased flag.
+We count the gates from the logic that each change needs on release 1.1's netlist. The clamp at 0 and the erasure both leave a weight register's D nets at 0, so bit 0 takes a mux: its own D net where the higher bits are not all 0, and the inverted erased flag where they are. The zero test of bits 4 to 1 is two NOR2 and a NAND2. The combiner's zero test covers five bits and takes a third NOR2, with the all-erased flag from the register before. REVISION is one mux on bit 8 of the read data whose select and second input are both CONFIG's decode, which makes an OR without a tie.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 12 12 12 12
 
    * - change
-     - gates
-     - registers
-   * - branch weight unit (zero test of 5 bits, mux onto bit 0), each of four
-     - about 5
-     - 5
-   * - combiner (zero test of 6 bits and the all-erased flag, mux onto bit 0)
-     - about 7
-     - 6
-   * - REVISION (bit 8 of the read data on CONFIG's decode)
-     - 2 or 3
+     - NOR2
+     - NAND2
+     - inverter
+     - mux
+   * - branch weight unit, each of four
+     - 2
+     - 1
+     - 1
+     - 1
+   * - combiner
+     - 3
+     - 1
+     - 1
+     - 1
+   * - REVISION
      -
+     -
+     -
+     - 1
    * - total
-     - about 30
-     - 26
+     - 11
+     - 5
+     - 5
+     - 6
 
-The 124 spare groups hold 620 gates, so the ECO uses about 5% of them. Nearness matters more than the count. The 26 weight and combined registers have 8 spare groups within 150 um, in two clusters (branches 0 and 1 and the combiner reach one, branches 2 and 3 the other), and 15 within 250 um. About ten NOR2 are needed against the eight nearby, so the patch is written for the kinds at hand:
+The 124 spare groups hold 620 gates, so the ECO uses about 5% of them. Nearness matters more than the count. The 26 weight and combined registers have 8 spare groups within 150 um, in two clusters (branches 0 and 1 and the combiner reach one, branches 2 and 3 the other), and 15 within 250 um. Eleven NOR2 are needed against the eight nearby, so the patch is written for the kinds at hand:
 
-- A NOR is a NAND and inverter pair with both inputs inverted. The pair alone gives an AND.
-- A mux with one input tied serves as an AND or an OR.
+- A mux whose select is also its second input passes that input while it is high, which is an OR. With an inverter behind it, it stands in for a NOR2.
+- The patch gives each kind's gates the spares within the smallest distance that serves them all, and turns the farthest NOR functions into a mux and an inverter while any NOR2 would lie beyond a group pitch (150 um).
 
-Setup slack at the 26 D pins is +4.1 to +4.8 ns at slow in release 1.1, so groups up to about 300 um away cost no timing. The ECO's run record gives the spares used, the nets routed again and their slack at slow.
+Setup slack at the 26 D pins is +4.1 to +4.8 ns at slow in release 1.1, so distance costs little setup. It costs transition: the D nets' own drivers and the spare gates are the smallest cells, and about 200 um of wire on them breaks the 0.75 ns limit at slow. The CONFIG decode's gate lies about 250 um from the read-data register, so a spare buffer beside the gate drives the way. The ECO's run records give the spares used, the nets routed again and the slack and transition at the changed pins.
 
 Masks
 ~~~~~

@@ -121,8 +121,10 @@ eco-masks-selftest:
 	scripts/expect_fail.sh 'masks: FAIL TopMetal1' python3 eco/compact_eco/masks.py $(COMPACT_ECO_START)/final.gds \
 	  $(COMPACT_ECO_BUILD)/final.gds --may-change $(ECO_MASKS) --out $(COMPACT_ECO_BUILD)/masks_selftest.csv --spoil
 
+# BUILD stays release 1.1's folder, so that the views take the ECO's database through the
+# rules above and never through the flow's stage rules.
 views-compact-eco:
-	$(COMPACT_ECO_LEVEL) views views-selftest VIEWS_BUILD=$(COMPACT_ECO_BUILD) VIEWS_SDC=constraints/compact \
+	$(COMPACT) views views-selftest VIEWS_BUILD=$(COMPACT_ECO_BUILD) VIEWS_SDC=constraints/compact \
 	  VIEWS_SIGNOFF=$(COMPACT_ECO_SIGNOFF_OUT)
 
 # Every register's clock arrival at fast on the ECO's database and on release 1.1's, each
@@ -142,3 +144,10 @@ eco-arrivals:
 eco-arrivals-selftest:
 	scripts/expect_fail.sh 'arrivals: FAIL arrival of' python3 eco/compact_eco/compare_arrivals.py $(ECO_ARRIVALS) \
 	  --tolerance $(ARRIVAL_TOLERANCE) --spoil
+
+# The patch's region: the spares used and the wires of the nets on their pins.
+.PHONY: eco-picture
+eco-picture: $(COMPACT_ECO_BUILD)/final.odb eco/compact_eco/picture.tcl eco/compact_eco/picture.py
+	PICTURE_ODB=$< PICTURE_SPARES=$(COMPACT_ECO_BUILD)/spare_use.csv PICTURE_BOXES=$(COMPACT_ECO_BUILD)/patch.boxes \
+	  $(OPENROAD) eco/compact_eco/picture.tcl > $(COMPACT_ECO_BUILD)/patch_picture.log
+	python3 eco/compact_eco/picture.py $(COMPACT_ECO_BUILD)/patch.boxes $(COMPACT_ECO_BUILD)/patch.png

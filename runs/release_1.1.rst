@@ -48,6 +48,27 @@ views-handoff/selftest.log)::
 The derivative is signed off by the command (SIGNOFF PASS) in one run, and every own
 check passes, the back-to-back pairs included (worst 0.095 ns at fast).
 
+Databases
+---------
+
+The metal-only ECO of release 1.2 starts from these files, and its make target stops
+when one differs (eco/compact_eco/start_check.py). SHA-256 of run c07's files, the
+database of this release::
+
+    final.odb  a2b72572782069431afa27927351ed02c9054584bd432d44be3e542256498aff
+    final.def  e6c8bffd5c028a48c6996e14036da7141fbd0565a55565006e1076a16bf19fbb
+    final.gds  8adb737a732683289401bf97d6bc6e1b5ae8ff9c5a43fae5259447e2f3619a7d
+
+A later clean ``make signoff-compact`` of commit 8a0578c wrote the same final.odb and
+final.def, and a final.gds with SHA-256 b7676d43f0785e1f15d6bf48ead4550340d5686ceaae0dc0322ac4e29b5b248d.
+KLayout writes the time of writing into the header of the library and of every
+structure, so a GDS streamed again differs in those bytes alone. The start check
+therefore compares the GDS by the SHA-256 of its records with the header dates set to 0:
+d79106a8d1977d04d2c6de828721d4457f470317a737df8161209f9ccacf97eb for c07's file, and the
+same for c07's final.def streamed again on this machine (file SHA-256 7773e1e2...,
+1,072 bytes of dates differing). The rebuild's GDS of commit 8a0578c was not at hand, so
+its date-free digest was not computed here.
+
 Release 1.0 stays buildable
 ---------------------------
 

@@ -349,3 +349,66 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - SIGNOFF PASS (29, record included); 0 router markers, antennas pass
      - every own check passes: pairs worst 0.095 ns at fast; 1.61% hold buffers; rtl a full proof; views and their self-tests pass
+   * - e01, trial 1
+     - metal-only ECO csi_top_compact_eco on release 1.1's final database: nearest spare unit by unit (runs/e01_patch_trials.rst)
+     - ECO routed, flow's extraction
+     - +0.150 (flow)
+     - 0
+     - +0.006 (flow, fast)
+     - 0
+     - 0 router markers; 1 net over the antenna ratio
+     - 27 spare gates, NOR2 up to 254 um away; +0.727 ns at combined_3[0]/D
+   * - e01, trial 2
+     - spares matched within the smallest distance, jumpers by repair_antennas -jumper_only
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 0
+     - DRT-1231 on a pin of a net not touched
+     - NOR2 within 212 um
+   * - e01, trial 3
+     - as trial 2 without jumpers
+     - ECO routed, GDS
+     - +0.150 (flow)
+     - 0
+     - +0.006 (flow, fast)
+     - 0
+     - 0 router markers, antennas met
+     - 27 spare gates within 212 um; signed off as e03
+   * - e02
+     - the ECO's cases on release 1.1's and the patched RTL; coverage and mutants without the AHB case (runs/e02_function.rst)
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rev1_erasure fails on release 1.1's RTL (4,013 errors); 97.94% lines, 96.26% branches; mutants 26 of 30 and 16 of 20
+   * - e03
+     - whole sign-off run on trial 3 (runs/e03_signoff_trial3.rst)
+     - sign-off command
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - DRC 0, LVS, routing, antenna, frozen, rtl and equiv pass
+     - electrical fails: 17 pins over 0.75 ns at slow, worst 1.151 ns on the CONFIG decode
+   * - e01, trial 4
+     - every gate within a group pitch (150 um), NOR functions beyond it as a mux and an inverter, decode buffered (patch script of commit 5b0d060)
+     - ECO routed, GDS
+     - +0.150 (flow)
+     - 0
+     - +0.006 (flow, fast)
+     - 0
+     - 0 router markers, antennas met
+     - 31 spare gates within 139 um; no pin above 0.75 ns (flow); signed off as e04
+   * - c08
+     - release run of release 1.2 from a clean clone of commit 5b0d060
+     - stopped in release 1.1's flow, before the patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped when run e03 showed that the level needs its row in runs/signoff.csv for the command's record check (written by run e04); no figures
