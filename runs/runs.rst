@@ -403,6 +403,15 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - 0 router markers, antennas met
      - 31 spare gates within 139 um; no pin above 0.75 ns (flow); signed off as e04
+   * - e04
+     - whole sign-off run with --record on trial 4 (runs/e04_signoff_trial4.rst)
+     - sign-off command, own checks, views
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - SIGNOFF OPEN (25 pass; the AHB case's CONFIG reads open); DRC 0, LVS, antenna, frozen, rtl and equiv pass
+     - no cell added, removed, resized or moved; 94 nets rerouted; no pin over 0.75 ns; pairs worst 0.095 ns
    * - c08
      - release run of release 1.2 from a clean clone of commit 5b0d060
      - stopped in release 1.1's flow, before the patch
