@@ -174,15 +174,16 @@ own-checks:
 	  exit $$status; } 2>&1 | tee build/own-checks.log
 
 # CONTINUOUS INTEGRATION
-# The function checks and the model's self-checks, then for the base and the derivative
-# side by side the flow to placement, the early sign-off on the placed database and the
-# floorplan and scan check with the level's own targets. Beside them, the metal-only
-# ECO's patched model, its cases and its design and bench checks on the patched RTL.
+# Side by side: the function checks and the model's self-checks; for the base and the
+# derivative the flow to placement, the early sign-off on the placed database and the
+# floorplan and scan check with the level's own targets; and the metal-only ECO's patched
+# model, its cases and its design and bench checks on the patched RTL.
 .PHONY: ci ci-function ci-level ci-base ci-compact ci-compact-eco
 CI_THREADS ?= 7
+CI_FUNCTION_JOBS ?= 4
 
-ci: ci-function
-	$(MAKE) -j3 ci-base ci-compact ci-compact-eco
+ci:
+	$(MAKE) -j4 ci-function ci-base ci-compact ci-compact-eco
 
 ci-level: place early check-floorplan
 
@@ -199,4 +200,4 @@ ci-compact-eco: eco-source
 
 ci-function:
 	python3 -m unittest discover -s model -p 'test_*.py'
-	$(SIGNOFF) run signoff/csi_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
+	$(SIGNOFF) run signoff/csi_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_FUNCTION_JOBS)
