@@ -642,7 +642,7 @@ CONFIG[11:8] is a read-only field REVISION, from which the chip's software selec
 Method
 ~~~~~~
 
-We start from release 1.1's final database, never from a rebuild that might differ from the masks. Such a start would pass the frozen check, which compares only with its own start, and still give metal masks that do not fit the wafers. The ECO's make target therefore compares the start's final.odb, final.def and final.gds with the SHA-256 in the Release 1.1 record and stops when one differs. Release 1.1's RTL, scripts, cases and databases stay as they are.
+We start from release 1.1's final database, never from a rebuild that might differ from the masks. Such a start would pass the frozen check, which compares only with its own start, and still give metal masks that do not fit the wafers. The ECO's make target therefore compares the start's final.odb, final.def and final.gds with the SHA-256 in the Release 1.1 record (the GDS without the dates that KLayout writes into its headers at every stream) and stops when one differs. Release 1.1's RTL, scripts, cases and databases stay as they are.
 
 - Only spare gates are reconnected: two-input NAND and NOR, inverter, buffer and two-input mux. The change adds no state, so the spare flops stay as they are.
 - The clock tree stage set dont_touch on every spare gate. The ECO clears it on the spares that it uses and sets it again when they are connected.

@@ -116,7 +116,7 @@ Metal2 381 shapes removed and 667 added, Metal5 18 and 87, Via4 12 and 52). Pins
 TopMetal1, TopVia2 and TopMetal2 do not change. The release run's table of shapes by layer
 is in its record.
 
-.. image:: img/e01_patch.png
+.. image:: img/c09_patch.png
 
-The patch's region on trial 4's database (make eco-picture): the spares used in blue,
+The patch's region on trial 4's database, which is release run c09's byte for byte (make eco-picture): the spares used in blue,
 the wires of the nets on their pins in red.

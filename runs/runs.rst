@@ -421,3 +421,12 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - -
      - -
      - stopped when run e03 showed that the level needs its row in runs/signoff.csv for the command's record check (written by run e04); no figures
+   * - c09
+     - release run of release 1.2: clean clone of commit 6c11810, make signoff-compact-eco (runs/c09_release_run.rst)
+     - release 1.1 rebuilt to GDS, start check, patch, GDS, sign-off command, own checks, views
+     - +0.099 (sign-off)
+     - 0
+     - +0.012 at 60 ps (sign-off, fast)
+     - 0
+     - SIGNOFF OPEN (25 pass, record included; the AHB case's CONFIG reads open); DRC 0, LVS, antenna, frozen, rtl and equiv pass
+     - release 1.1's database rebuilt bit for bit; ECO database e01 trial 4's bit for bit; every own check and view passes
