@@ -16,7 +16,7 @@ Release 1.2 adds csi_top_compact_eco, a metal-only functional ECO of the derivat
 
 ## Status
 
-**Release 1.2 is commit RELEASECOMMIT**, the commit that adds runs/c09_release_run.rst; its build and sign-off inputs are those of commit 6c11810, on which the release run was made (runs/release_1.2.rst). One `make signoff-compact-eco` in a clean clone with an empty build folder and an empty HOME built release 1.1's database again, found its final.odb, final.def and final.gds to be release 1.1's by SHA-256, made the patch and ran the sign-off command on it. **csi_top_compact_eco is not signed off: the command's verdict is SIGNOFF OPEN.** Every layout, timing and equivalence check passes (25 checks, the record included): setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof against the patched RTL, and the frozen check on base layers, pins, outline, clock tree and the top layers. What stays open follows from the locked testbench: its AHB case expects CONFIG to read 0x00000045 on every revision and fails at its four CONFIG reads on this one, so bench and gatesim stay open on that case, coverage and mutants are not drawn, and the throughput and latency goals have no figure, since only a run named workload prints them (design review, R27; tb/pending). Every own check passes: the start check, scan shift, the reset check, the clock targets with every arrival within 5 ps of release 1.1's, the hold-buffer area, the masks and the ECO's cases, each with its self-test where it has one. Every hand-off view passes its check and its self-test. Releases 1.0 and 1.1 still build (runs/release_1.2.rst).
+**Release 1.2 is commit 1915877**, the commit that adds runs/c09_release_run.rst; its build and sign-off inputs are those of commit 6c11810, on which the release run was made (runs/release_1.2.rst). One `make signoff-compact-eco` in a clean clone with an empty build folder and an empty HOME built release 1.1's database again, found its final.odb, final.def and final.gds to be release 1.1's by SHA-256, made the patch and ran the sign-off command on it. **csi_top_compact_eco is not signed off: the command's verdict is SIGNOFF OPEN.** Every layout, timing and equivalence check passes (25 checks, the record included): setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof against the patched RTL, and the frozen check on base layers, pins, outline, clock tree and the top layers. What stays open follows from the locked testbench: its AHB case expects CONFIG to read 0x00000045 on every revision and fails at its four CONFIG reads on this one, so bench and gatesim stay open on that case, coverage and mutants are not drawn, and the throughput and latency goals have no figure, since only a run named workload prints them (design review, R27; tb/pending). Every own check passes: the start check, scan shift, the reset check, the clock targets with every arrival within 5 ps of release 1.1's, the hold-buffer area, the masks and the ECO's cases, each with its self-test where it has one. Every hand-off view passes its check and its self-test. Releases 1.0 and 1.1 still build (runs/release_1.2.rst).
 
 **Release 1.1 is commit 12a9764**, the commit that adds runs/c07_release_run.rst; its build and sign-off inputs are those of commit b1db6c7, on which the release run was made (runs/release_1.1.rst). Its database is that of run c07: one `make signoff-compact` in a clean clone with an empty build folder and an empty HOME, which built the derivative from the RTL to GDS and gave **SIGNOFF PASS for csi_top_compact** (29 checks, `record` against the committed row included), with setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean and rtl a full proof. Every own check passes: scan shift, the reset check, the area, and the clock targets at slow, typ and fast, the back-to-back pairs included (worst 0.095 ns, after the derivative's pair stage, flow/pairs.tcl). Every hand-off view passes its check, the input trace included, and each view check fails on its spoiled copy. It replaces an earlier record of release 1.1 (commit 15560f8, run c06), which had two pairs at 0.103 ns and a release run put together from two clones. Release 1.0 still builds: a clean clone rebuilt both revisions to release 1.0's databases bit for bit (runs/release_1.0_rebuild.rst), and with release 1.1's flow the base's finish, which it reruns, writes release 1.0's final.odb and final.def again (runs/release_1.1.rst).
 
