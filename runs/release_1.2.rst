@@ -5,8 +5,8 @@ Release 1.2 adds csi_top_compact_eco, the metal-only functional ECO of the deriv
 (plan, Metal-only ECO csi_top_compact_eco), to releases 1.0 and 1.1. It is the commit
 that adds run c09's record (see the README for its hash), and its database is that of run
 c09 (runs/c09_release_run.rst). Its build, sign-off and check inputs are those of commit
-6c11810, on which the release run was made; the later commits change only records and
-documents.
+6c11810, on which the release run was made; the later commits change only records,
+documents and the CI target, which now runs its four parts side by side.
 
 csi_top_compact_eco is not signed off. The sign-off command's verdict is SIGNOFF OPEN:
 every check that it judges passes but those that the locked testbench's AHB case holds
