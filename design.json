@@ -55,12 +55,13 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=modes",
-      "+test=errors",
-      "+test=settings",
-      "+test=nbi",
-      "+test=bist_reset",
+      "+test=rev1_workload",
+      "+test=rev1_modes",
+      "+test=rev1_errors",
+      "+test=rev1_settings",
+      "+test=rev1_nbi",
+      "+test=rev1_bist_reset",
+      "+test=rev1_erasure",
       "+test=ahb"
     ]
   },

@@ -55,9 +55,11 @@ class Arithmetic(unittest.TestCase):
 
     def test_weights(self):
         self.assertEqual(model.branch_weight(100, 60, 2), 10)
-        self.assertEqual(model.branch_weight(50, 60, 2), 0)
+        self.assertEqual(model.branch_weight(50, 60, 2), 1)
+        self.assertEqual(model.branch_weight(61, 60, 2), 1)
         self.assertEqual(model.branch_weight(300, -12, 1), 31)
         self.assertEqual(model.combined_weight(150, 140, 0), 10)
+        self.assertEqual(model.combined_weight(-200, 140, 3), 1)
 
 
 class Sequencing(unittest.TestCase):

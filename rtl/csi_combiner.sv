@@ -138,8 +138,11 @@ module csi_combiner
     logic signed [10:0] scaled;
     above = 11'(total) - 11'(offset_copy);
     scaled = above >>> step_copy;
-    if (total_erased || scaled < 0) begin
+    // The combined weight is 0 only when all four branches are erased.
+    if (total_erased) begin
       combined_3 <= 6'd0;
+    end else if (scaled < 11'sd1) begin
+      combined_3 <= 6'd1;
     end else if (scaled > 11'sd63) begin
       combined_3 <= 6'd63;
     end else begin

@@ -6,6 +6,7 @@ package csi_pkg;
   localparam int HALF_TAPS = (WINDOW_TAPS - 1) / 2;
   localparam int NUM_COEFS = HALF_TAPS + 1;
   localparam int NUM_BRANCHES = 4;
+  localparam int REVISION = 1;                       // CONFIG[11:8]: the revision with weight 0 kept for erasures
   localparam int LATENCY = 21 + 3 * HALF_TAPS;       // input cycle to output cycle
   localparam int CLEAR_DEPTH = 3 * HALF_TAPS + 3;    // carriers cleared before an error
 

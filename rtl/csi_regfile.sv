@@ -26,7 +26,7 @@ module csi_regfile
   input  logic [31:0] segcount_value
 );
 
-  localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(NUM_BRANCHES), 4'(WINDOW_TAPS)};
+  localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'(REVISION), 4'(NUM_BRANCHES), 4'(WINDOW_TAPS)};
   localparam int COEF_BITS = 8 * NUM_COEFS;  // C4 is stored but not used below 9 taps
 
   // BRIDGE HANDSHAKE

@@ -98,8 +98,9 @@ module csi_weight
     logic signed [10:0] scaled;
     above = 11'(snr_held) - 11'(offset_copy);
     scaled = above >>> step_copy;
-    if (scaled < 0) begin
-      weight_next = 5'd0;
+    // A branch that is not erased gets at least 1: weight 0 marks an erasure.
+    if (scaled < 11'sd1) begin
+      weight_next = 5'd1;
     end else if (scaled > 11'sd31) begin
       weight_next = 5'd31;
     end else begin
