@@ -75,8 +75,10 @@ module csi_sequencer
   output logic out_valid,
   output logic out_symbol_start,
 
-  // memory reads of the next cycle, decided from the branch inputs
-  output logic       start_read_next,   // the read is of word 0
+  // memory reads of the next cycle: a word's first carrier decided from the branch
+  // inputs, or word 0 a fixed number of cycles after an accepted start
+  output logic       hist_start_next,   // the history read is of word 0
+  output logic       pers_start_next,   // the persistence read is of word 0
   output logic       hist_read_next,
   output logic       pers_read_next,
 
@@ -476,18 +478,31 @@ module csi_sequencer
   end
 
   // MEMORY READS
-  // A word is read when the carrier of its first column (history) or its first
-  // carrier (persistence) is in the input registers. Reads and write-backs are
-  // decided a cycle ahead for the control registers in the memory wrappers, so
-  // only march_hold stops them. An access can still be made in the cycle of a
-  // March start, and the March run overwrites every word.
-  logic       hist_read;
+  // Each word takes a read register when the carrier of its first column (history)
+  // or its first carrier (persistence) is in the input registers (hist_take,
+  // pers_take), and every carrier carries the number of its register. A word that
+  // continues a symbol is read in that cycle. Word 0 of an accepted start is read
+  // one cycle later for the history and four cycles later for the persistence,
+  // when no trusted carrier of the symbol before can still use the register that it
+  // loads: a clearing start leaves trusted only the carriers presented ten or more
+  // cycles before it, whose last history column is used at stage 5 two cycles after
+  // the start and whose persistence word at stage 16 five cycles after it. The
+  // delayed reads still land ahead of the start's own column at stage 5 and its own
+  // carrier at stage 16. Reads and write-backs are decided a cycle ahead for the
+  // control registers in the memory wrappers, and bist_active stops every read
+  // decision. An access can still be made in the cycle of a March start, and the
+  // March run overwrites every word.
+  logic       hist_take;
+  logic       hist_take_next;
+  logic       hist_port;         // the history macro reads in this cycle
   logic [8:0] hist_word;
   logic [8:0] hist_word_next;
   logic [8:0] hist_read_addr;
   logic       hist_slot;
   logic       hist_slot_now;
-  logic       pers_read;
+  logic       pers_take;
+  logic       pers_take_next;
+  logic       pers_port;         // the persistence macro reads in this cycle
   logic       pers_slot;
   logic       pers_slot_now;
 
@@ -496,12 +511,12 @@ module csi_sequencer
 
   assign hist_fits_next = carrier_fits_next & expect_hist;
   assign pers_fits_next = carrier_fits_next & expect_pers;
-  assign hist_read_next = accepted_next | (follows_next & hist_fits_next);
-  assign pers_read_next = accepted_next | (follows_next & pers_fits_next);
+  assign hist_take_next = accepted_next | (follows_next & hist_fits_next);
+  assign pers_take_next = accepted_next | (follows_next & pers_fits_next);
   assign hist_read_addr = accepted ? 9'd0 : hist_word;
-  assign hist_word_next = hist_read ? hist_read_addr + 9'd1 : hist_word;
-  assign hist_slot_now = hist_slot ^ hist_read;
-  assign pers_slot_now = pers_slot ^ pers_read;
+  assign hist_word_next = hist_take ? hist_read_addr + 9'd1 : hist_word;
+  assign hist_slot_now = hist_slot ^ hist_take;
+  assign pers_slot_now = pers_slot ^ pers_take;
 
   // OUTPUT WORDS
   logic armed_now;
@@ -527,10 +542,12 @@ module csi_sequencer
       segment_position <= '0;
       armed <= 1'b0;
       symbol_pending <= 1'b0;
-      hist_read <= 1'b0;
+      hist_take <= 1'b0;
+      hist_port <= 1'b0;
       hist_word <= '0;
       hist_slot <= 1'b0;
-      pers_read <= 1'b0;
+      pers_take <= 1'b0;
+      pers_port <= 1'b0;
       pers_slot <= 1'b0;
     end else begin
       seq_state <= seq_state_next;
@@ -559,10 +576,12 @@ module csi_sequencer
       armed <= armed_now;
       symbol_pending <= (symbol_pending | accepted) & ~word_valid;
 
-      hist_read <= hist_read_next;
+      hist_take <= hist_take_next;
+      hist_port <= hist_read_next;
       hist_word <= hist_word_next;
       hist_slot <= hist_slot_now;
-      pers_read <= pers_read_next;
+      pers_take <= pers_take_next;
+      pers_port <= pers_read_next;
       pers_slot <= pers_slot_now;
     end
   end
@@ -720,7 +739,9 @@ module csi_sequencer
       pers_slot_line <= {pers_slot_line[15:2], pers_slot_now};
       link_line <= {link_line[18:2], live & ~accepted};
       update_line <= {update_line[5:2], live & is_pilot};
-      column_line <= {column_line[6:2], in_valid & (index_mod3 == 2'd0)};
+      // Only live carriers are columns of the window schedule, so that a carrier that
+      // no symbol takes never displaces a phase of a column that a trusted carrier uses.
+      column_line <= {column_line[6:2], live & (index_mod3 == 2'd0)};
       hist_slot_line <= {hist_slot_line[5:2], hist_slot_now};
 
       // Trust is cleared for every carrier that a clearing event can reach
@@ -893,8 +914,8 @@ module csi_sequencer
   assign hist_done_now = start_line[6] ? 9'd0 : hist_done;
   assign pers_done_now = start_line[16] ? 8'd0 : pers_done;
 
-  assign hist_write_now = ~hist_read & ~march_hold & (|hist_pending);
-  assign pers_write_now = ~pers_read & ~march_hold & (|pers_pending);
+  assign hist_write_now = ~hist_port & ~march_hold & (|hist_pending);
+  assign pers_write_now = ~pers_port & ~march_hold & (|pers_pending);
   assign hist_write_slot = ~hist_pending[0];
   assign pers_write_slot = ~pers_pending[0];
 
@@ -941,14 +962,22 @@ module csi_sequencer
   // ACCESS OF THE NEXT CYCLE
   // The memory wrappers select the access, with the late read decisions choosing
   // last between the candidates below, which are ready early. A read never meets
-  // bist_active, which stops every read decision.
-  assign start_read_next = accepted_next;
+  // bist_active, which stops every read decision. The read of word 0 is made for
+  // the start in the input registers (history) or at stage 4 (persistence), into
+  // the register that the start took; the read of a continuing word for the carrier
+  // at the branch inputs, into the register after the current one. The two never
+  // fall in one cycle, because a continuing word starts at index 12 or 32 at the
+  // earliest.
+  assign hist_start_next = accepted & ~bist_active;
+  assign pers_start_next = start_line[4] & ~bist_active;
+  assign hist_read_next = hist_start_next | (follows_next & hist_fits_next);
+  assign pers_read_next = pers_start_next | (follows_next & pers_fits_next);
   assign hist_step_addr = hist_word_next;
-  assign hist_read_slot = ~hist_slot_now;
+  assign hist_read_slot = hist_start_next ? hist_slot_now : ~hist_slot_now;
   assign hist_write_wait = |hist_pending_next;
   assign hist_write_addr = hist_pending_addr_next[~hist_pending_next[0]];
   assign pers_step_addr = expect_index[12:5];
-  assign pers_read_slot = ~pers_slot_now;
+  assign pers_read_slot = pers_start_next ? pers_slot_line[4] : ~pers_slot_now;
   assign pers_write_wait = |pers_pending_next;
   assign pers_write_addr = pers_pending_addr_next[~pers_pending_next[0]];
 

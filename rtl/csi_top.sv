@@ -222,7 +222,8 @@ module csi_top
   logic trusted;
   logic out_valid;
   logic out_symbol_start;
-  logic start_read_next;
+  logic hist_start_next;
+  logic pers_start_next;
   logic hist_read_next;
   logic pers_read_next;
   logic [8:0] hist_step_addr;
@@ -291,7 +292,8 @@ module csi_top
     .trusted          (trusted),
     .out_valid        (out_valid),
     .out_symbol_start (out_symbol_start),
-    .start_read_next  (start_read_next),
+    .hist_start_next  (hist_start_next),
+    .pers_start_next  (pers_start_next),
     .hist_read_next   (hist_read_next),
     .pers_read_next   (pers_read_next),
     .hist_step_addr   (hist_step_addr),
@@ -354,7 +356,7 @@ module csi_top
       .scan_en     (scan_en),
       .bist_active (bist_active),
       .func_read_next  (hist_read_next),
-      .func_start_next (start_read_next),
+      .func_start_next (hist_start_next),
       .func_step_addr  (hist_step_addr),
       .func_read_slot  (hist_read_slot),
       .func_write_wait (hist_write_wait),
@@ -419,7 +421,7 @@ module csi_top
       .scan_en     (scan_en),
       .bist_active (bist_active),
       .func_read_next  (pers_read_next),
-      .func_start_next (start_read_next),
+      .func_start_next (pers_start_next),
       .func_step_addr  (pers_step_addr),
       .func_read_slot  (pers_read_slot),
       .func_write_wait (pers_write_wait),
