@@ -132,8 +132,6 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/views.mk
 include mk/compact.mk
-include mk/compact_eco.mk
-include mk/compact_eco_cases.mk
 
 # WHOLE SIGN-OFF
 # Both revisions from the same build, in two chains side by side once the base's final

@@ -11,8 +11,8 @@ FINISH_VARS :=
 PLACE_START := pdn
 FUNC_SDC_FILES := constraints/func.sdc
 SHIFT_SDC_FILES := constraints/shift.sdc
-else ifeq ($(LEVEL),csi_top_compact)
-BUILD ?= build/csi_top_compact
+else ifneq ($(filter $(LEVEL),csi_top_compact csi_top_compact_eco),)
+BUILD ?= build/$(LEVEL)
 SYNTH_LATE_FLOPS := 1
 FUNC_SDC := constraints/compact/func.sdc
 CORE_WIDTH ?= 2253.60
@@ -34,7 +34,7 @@ FINISH_VARS := FINISH_START
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
 else
-$(error unknown LEVEL $(LEVEL): csi_top or csi_top_compact)
+$(error unknown LEVEL $(LEVEL): csi_top, csi_top_compact or csi_top_compact_eco)
 endif
 LEVEL_SETTINGS := $(foreach name,$(LEVEL_VARS),$(name)=$($(name)))
 ECO_SETTINGS := $(foreach name,$(ECO_VARS),$(name)=$($(name)))
