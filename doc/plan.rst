@@ -234,7 +234,7 @@ The sequencer copies the working settings (PILOT, COEF0, COEF1, NBI, WEIGHT and 
 Carrier timing and latency
 --------------------------
 
-Carriers of a symbol arrive in consecutive cycles. The pipeline has no stall: every stage moves every cycle and carries a valid bit, so the latency is fixed in cycles. The window needs columns up to H ahead, that is 3H carriers, and the interpolation one more column, so the worst carrier (d = 1) waits 3H + 2 carriers for its data.
+Carriers of a symbol arrive in consecutive cycles. The pipeline has no stall: every stage moves every cycle and carries a valid bit, so the latency is fixed in cycles. The window needs columns up to H ahead, that is 3H carriers, and the interpolation one more column, so the worst carrier (d = 1) waits 3H + 2 carriers for its data. The window of a column is summed in two phases a cycle apart on one multiplier, so the window schedule takes columns three cycles apart. Only live carriers at multiples of 3 are columns of the schedule, so a carrier that no symbol takes (in end, idle or abort, a start that is not accepted, or one during a March run) never displaces a phase of a column that a trusted carrier uses. A symbol's first column is summed one cycle late, so that it never meets the last column of the symbol before it.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ Memories
      - 1
      - carrier k at word k / 32, bits 2 (k mod 32) + 1 down to 2 (k mod 32); 176 words in mode 3
 
-Each word is read once and written once per symbol. The read of history word w is sampled by the macro one edge after carrier 12w is sampled. The wrapper's control registers are loaded at the edge that samples the carrier, and its data is in a read register from the next edge, ahead of the pilot error power of carrier 12w. Persistence word w is read in the same way from carrier 32w. An accepted symbol start therefore always reads word 0 of both memories, also after an aborted symbol. A history word is last used by its column 4w + 3 (carrier 12w + 9) five edges after that carrier, which is after the next word has landed, so two read registers alternate and every carrier carries the number of its register. At a symbol boundary the last word (one column) and word 0 of the next symbol land one edge apart, in different registers. Reading one edge after the carrier also keeps every read that a trusted carrier needs ahead of a March run's start, since the March engine makes its first access four cycles after it. A word is written back after its last column or carrier has been updated, to an address counted when the word completes, because the read address may already hold the next symbol's word 0. Write-backs wait in a two-word buffer and lose to reads, and a port makes at most one access a cycle. Pending writes are dropped at any error, restart or March start, and no write is made until the next accepted start. A write-back that was already decided for the cycle of a March start is still made. Positions of a word that a mode does not use (persistence bits past LAST) are written as 0.
+Each word is read once and written once per symbol. A word that continues a symbol is read as its first carrier is taken: the read of history word w is sampled by the macro one edge after carrier 12w is sampled, because the wrapper's control registers are loaded at the edge that samples the carrier, and its data is in a read register from the next edge, ahead of the pilot error power of carrier 12w. Persistence word w is read in the same way from carrier 32w. An accepted symbol start always reads word 0 of both memories, also after an aborted symbol, but later: history word 0 is sampled by the macro two edges after the start carrier and lands three edges after it, and persistence word 0 is sampled five edges after it and lands six edges after it. Both still land ahead of the start's own column at stage 5 and its own carrier at stage 16. Each memory has two read registers. A word takes the register that the word before it did not take, and every carrier carries the number of its word's register. A history word is last used by its column 4w + 3 (carrier 12w + 9) at stage 5, and a persistence word by its carrier 32w + 31 at stage 16, both after the next word has landed. The delay of word 0 keeps a start from reloading a register that a trusted carrier of the symbol before still uses. After a clearing start only the carriers presented ten or more cycles before it are trusted. Their windows reach columns presented up to two cycles before the start, which use their register at stage 5 up to two edges after it, and their persistence words are used at stage 16 up to five edges after it. So two or three starts in a row, or a start soon after an error, find both registers free for word 0, and at a boundary without an error the last word and word 0 of the next symbol are in different registers. Every read that a trusted carrier needs is made before a March run's first access, which comes four cycles after the run starts, since a carrier is trusted only when no March run starts in the nine cycles after it. A word is written back after its last column or carrier has been updated, to an address counted when the word completes, because the read address may already hold the next symbol's word 0. Write-backs wait in a two-word buffer and lose to reads, and a port makes at most one access a cycle. Pending writes are dropped at any error, restart or March start, and no write is made until the next accepted start. A write-back that was already decided for the cycle of a March start is still made. Positions of a word that a mode does not use (persistence bits past LAST) are written as 0.
 
 A_BM is tied high, A_DLY to 1, and the A_BIST port is unused with A_BIST_EN low, so each macro has one clock pin. The wrapper selects the March engine's or the datapath's access of the next cycle and registers it beside the macro, so that registers drive A_MEN, A_WEN, A_REN and A_ADDR. A_DIN is selected by ``macro_march``, the registered copy of the March state. The wrapper compares its own read register 0 with the engine's expected value, so that one bit a memory, not 64, travels back to the engine. Contents are not reset. A warm-up writes every word in use before it is read for a trusted carrier.
 
