@@ -10,7 +10,7 @@ Neighbours
 
 - The four equalizers must present their carriers in the same cycle with one shared sideband, in FFT order, one carrier per cycle within a symbol. They must send ``br_kind`` from their own carrier maps, with scattered pilots at k = 3p + 12n, the band-edge continual pilot (the mode's last carrier) as a scattered pilot, and TMCC and AC carriers as such. The block checks the pilot positions and treats a wrong kind as a protocol error, but it keeps no copy of the TMCC and AC tables.
 - The combiner receives one CSI word per data carrier, LATENCY = 21 + 3 (WINDOW_TAPS - 1)/2 cycles after the carrier was presented, which is 27 cycles at the 5 taps built. Its delay line must take the word at that tap. The specification allows up to 36 cycles at 7 taps, plus or minus 3 for every two taps, which is 33 at 5 taps.
-- ``fab_clk`` and ``core_clk`` are asynchronous to each other. The block synchronizes every crossing itself.
+- ``fab_clk`` and ``core_clk`` are asynchronous to each other. The block synchronizes every crossing itself, for the range of their frequency ratio that the csi_top interface gives (Ports).
 
 Hand-off views
 --------------
@@ -456,7 +456,7 @@ Either reset may be applied alone. A core reset leaves the slave running, and it
 
 1. Hold both resets low and ``bist_start`` low while both clocks start.
 2. Release ``core_rst_n`` and ``fab_rst_n`` in either order.
-3. Make the first AHB transfer no earlier than 8 ``core_clk`` cycles plus 3 ``fab_clk`` cycles after the later release (130 ns), or accept ERROR answers until then.
+3. Make the first AHB transfer no earlier than 8 ``core_clk`` cycles plus 3 ``fab_clk`` cycles after the later release (130 ns at 115 and 50 MHz), or accept ERROR answers until then.
 4. Let the equalizers start the first symbol. CSI words follow from the first accepted symbol start, with weights 0 through four warm-up symbols.
 
 A ``bist_start`` held high through a core reset starts nothing; it must be seen low before a rise starts a run. In ``test_mode`` the core reset synchronizer is bypassed and ``core_rst_n`` acts directly, so the tester owns the reset.
@@ -464,7 +464,23 @@ A ``bist_start`` held high through a core reset starts nothing; it must be seen 
 Test
 ----
 
-Scan shift runs with ``test_mode`` and ``scan_en`` at 1 and both clock pins driven from one 25 MHz tester clock, in phase. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, seven of 1,440 flops and one of 1,439 (r17), so a full load takes 1,440 shift cycles. Chain 7 ends on the fabric-domain flops behind a lockup latch that is transparent while ``core_clk`` is low, so ``scan_out[7]`` is timed against ``fab_clk``. ``scan_en`` also opens every clock gate. Only shift is constrained as a test mode. Capture with ``scan_en`` at 0 is not a separate mode in the block's constraints. Since r14 the fabric tree is balanced to the core tree's mean arrival, and shift meets hold between the two trees (r17).
+Scan shift runs with ``test_mode`` and ``scan_en`` at 1 and both clock pins driven from one 25 MHz tester clock, in phase. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, and a full load takes as many shift cycles as the longest chain holds flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - level
+     - database
+     - flops per chain
+   * - csi_top, csi_top_eco
+     - r17, both revisions (release 1.0)
+     - seven of 1,440 and one of 1,439
+   * - csi_top_compact, csi_top_compact_eco
+     - c07 (release 1.1), c09 (release 1.2)
+     - 1,449 or 1,450, spare flops included
+
+Chain 7 ends on the fabric-domain flops behind a lockup latch that is transparent while ``core_clk`` is low, so ``scan_out[7]`` is timed against ``fab_clk``. ``scan_en`` also opens every clock gate. Only shift is constrained as a test mode. Capture with ``scan_en`` at 0 is not a separate mode in the block's constraints. Since r14 the fabric tree is balanced to the core tree's mean arrival, and shift meets hold between the two trees (r17).
 
 The March C- test runs in func. A rising ``bist_start`` starts it through a two-stage synchronizer, and ``bist_done`` rises 5,130 ``core_clk`` cycles after ``bist_start`` is first presented high (44.6 us at 115 MHz), with ``bist_fail`` high if any read differed. Both then hold until the next run or a core reset. A run takes the SRAMs from the datapath, so the CSI words carry weights 0 from its start, and the datapath warms up again after ``bist_done``. SRAM contents are not kept.
 
@@ -481,7 +497,7 @@ Derivative csi_top_compact
 csi_top_compact (release 1.1) is the same block in a smaller outline, for a chip floorplan that gives it less area. Ports, pin sides, layers, clocks, modes, resets, the register map and everything seen at the ports are release 1.0's, so the neighbours, resets and test sections above hold for it unchanged. It is signed off at the production stepping's limits (hold uncertainty 60 ps, data transition 0.75 ns), like csi_top_eco. The chip must take its own views, written by ``make views-compact`` into build/csi_top_compact/views-handoff/ and checked as the base's are. What differs from release 1.0:
 
 - Outline. The core is 2,253.60 x 1,330.56 um inside a die of 2,273.76 x 1,353.24 um (3,076,943 um2, against 3,399,921 um2). The margins from core to die edge are the base's (10.08 um west and east, 11.34 um north and south).
-- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The eight scan chains hold 1,449 or 1,450 flops each (run c07, the release database), spare flops included, and all shift on the routed netlist.
+- Netlist. Synthesis drops 45 flops that do no work (plan, Derivative csi_top_compact), and the layout adds 124 spare groups. The spare flops are stitched into the eight scan chains (Test), and every chain shifts on the routed netlist.
 - Pins. Every pin keeps its side, layer, order and pitch, and moves with the outline. The table is printed from the final database by scripts/pin_map.tcl (centres from the die's lower-left corner).
 
 .. list-table::

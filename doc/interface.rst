@@ -51,7 +51,7 @@ Ports
    * - ``csi_symbol_start``
      - out
      - core
-     - the word is the first data carrier at or after a carrier presented with ``br_symbol_start``
+     - the word is the first data carrier at or after an accepted symbol start
    * - ``csi_weight{0..3}[4:0]``
      - out
      - core
@@ -108,6 +108,8 @@ Ports
      - out
      - core
      - March run result
+
+The figures given in fabric cycles (wait states, the core-down flag, ``ahb_irq``) and the outcomes of a fabric reset hold at any phase while the frequency of ``core_clk`` is more than 1.5 and less than 7 times that of ``fab_clk`` (2.3 at 115 and 50 MHz). Both limits are derived under AHB-Lite transfers (Wait states).
 
 Every output comes from a register. These inputs reach their registers through buffers and hold delay cells alone: the branch data (``br0_rx_re`` to ``br3_ch_im``), ``ahb_haddr[11:2]``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``fab_rst_n``, ``scan_in`` and ``scan_en``. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` have no load. The inputs below meet logic before their first register.
 
@@ -179,6 +181,8 @@ Memory test
 -----------
 
 ``bist_start`` passes a two-stage synchronizer. A rising level starts a March C- run on all eight SRAMs. The run starts in the second cycle after ``bist_start`` is first presented high (the cycle in which the synchronizer's second stage shows it). After a core reset ``bist_start`` must be seen low before a rise starts a run, so a pin held high through a reset starts nothing. Let S be the run's start cycle. ``bist_done`` and ``bist_fail`` are presented low from cycle S + 1. The engine makes its first access in cycle S + 4 and then one access a cycle, 5,120 in all: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with the background 0 or 1 written to all 64 bits. The persistence macros take part only at addresses below 256. ``bist_done`` is first presented high in cycle S + 5,128, and ``bist_fail`` with it if any read differed from the expected value. Both then hold until the next run starts or a core reset. Contents are not kept.
+
+A rise starts a run if the synchronizer's second stage first shows it in or after the cycle in which ``bist_done`` is first presented high, that is if ``bist_start`` is first presented high no earlier than two cycles before that. An earlier rise is ignored.
 
 A run is a restart of the datapath (plan, Restarts and warm-up, and Trusted carriers). Carriers presented from the run's start on, and those presented in the CLEAR_DEPTH cycles before it while a symbol was open, are sent with weights 0. The datapath makes no SRAM access from cycle S + 1 and accepts no symbol start until ``bist_done`` is presented high. Its accesses are decided one cycle ahead, so a read or write-back can still be made in cycle S itself. No trusted carrier uses that read, and the run overwrites every word.
 
@@ -264,7 +268,7 @@ Registers are 32 bits wide at word addresses in a 4 KB window (``ahb_haddr[11:2]
 
 Coefficients above C(WINDOW_TAPS-1)/2 are stored but not used. The CONFIG values are for the 5 taps built. REVISION names the weight rule (CSI output). It reads 0 in csi_top, csi_top_eco and csi_top_compact and 1 in csi_top_compact_eco, and like the rest of CONFIG it is read-only. ID reads the same on every revision.
 
-STATUS.SYMBOL is set when a symbol's last carrier is live (plan, Sequencing). STATUS.WARM is set when the fourth warm-up symbol completes. STATUS.BIST is set when a March run ends. ``ahb_irq`` is 1 when any bit of STATUS AND IRQ_ENABLE is 1. The level passes a two-stage ``fab_clk`` synchronizer, so it follows STATUS within three fabric cycles. STATUS.ERROR is set in the same cycle as any ERROR_CAUSE bit, and the two registers are cleared independently.
+STATUS.SYMBOL is set when a symbol's last carrier is live (plan, Sequencing). STATUS.WARM is set when the fourth warm-up symbol completes. STATUS.BIST is set when a March run ends, at edge S + 5,128 (Memory test). For a carrier presented in cycle n (for GAP, the missing one), STATE shows its effect from edge n + 1, and STATUS and ERROR_CAUSE from edge n + 2. SEGCOUNT changes at edge n + 17 when the carrier is its segment's last and is live. ``ahb_irq`` is 1 when any bit of STATUS AND IRQ_ENABLE is 1. The level passes a two-stage ``fab_clk`` synchronizer, so it follows STATUS within three fabric cycles. STATUS.ERROR is set in the same cycle as any ERROR_CAUSE bit, and the two registers are cleared independently.
 
 The working settings are PILOT, COEF0, COEF1, NBI, WEIGHT and CTRL.NB_ENABLE. They reach the datapath only through the snapshot taken at an accepted symbol start while CTRL.HOLD is 0, and that snapshot applies to every carrier of the symbol.
 
@@ -274,11 +278,27 @@ AHB-Lite transfers
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are 1 at a rising edge of ``fab_clk``. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get a zero-wait OKAY. A taken transfer always starts its data phase with ``ahb_hreadyout`` low, and then ends in one of two ways:
 
 - OKAY: ``ahb_hreadyout`` rises with ``ahb_hresp`` low, and for a read ``ahb_hrdata`` holds the register in that cycle. With the core running this takes at most 10 wait states.
-- ERROR: after the first data-phase cycle, ``ahb_hresp`` is high for two cycles, with ``ahb_hreadyout`` low in the first and high in the second. This is the answer to an ``ahb_hsize`` other than word (3'b010), and to any transfer while the core is down. For these two cases there are no other wait states. An ERROR transfer reaches no register.
+- ERROR: after the first data-phase cycle, ``ahb_hresp`` is high for two cycles, with ``ahb_hreadyout`` low in the first and high in the second. This is the answer to an ``ahb_hsize`` other than word (3'b010), and to any transfer while the core-down flag is set (Resets). For these two cases there are no other wait states. An ERROR transfer reaches no register.
 
-``ahb_haddr[1:0]`` are ignored. ``ahb_hrdata`` holds its last value outside a read's final cycle.
+A transfer that a core reset, or the clearing of the core-down flag, meets ends within 9 wait states.
+
+``ahb_haddr[1:0]`` are ignored. ``ahb_hrdata`` holds its last value outside a read's final cycle, and is 0 from a fabric reset to the next read's final cycle.
 
 A taken transfer is carried to the core over a request and acknowledge handshake. The slave holds address, data and direction, raises a request, and waits. The core performs the access in one cycle once it sees the request and raises an acknowledge. The slave completes the transfer when it sees the acknowledge, and lowers the request. A new request starts only after the acknowledge has been seen low.
+
+Wait states
+~~~~~~~~~~~
+
+The bounds follow from the handshake. When the slave raises or releases its request at a fabric edge, the core's acknowledge follows within three core cycles (two synchronizer stages and the access). The slave's first synchronizer stage samples that change no later than the k-th fabric edge after the request's, and the slave's state register acts on it two edges after that. Here k is the number of fabric cycles that cover three core cycles together with the acknowledge's clock-to-output delay and the synchronizer's window. At 115 and 50 MHz three core cycles take 26.1 ns against 40 ns for two fabric cycles, so k = 2.
+
+- A transfer raises its request at the end of its second data-phase cycle, and ``ahb_hreadyout`` rises k + 2 cycles later, after k + 4 wait states.
+- A transfer that follows another one first waits until the acknowledge of the one before is seen low. That request was released one cycle before the new transfer was taken, so the new request is raised k + 1 cycles after the transfer is taken, and the transfer takes 2k + 3 wait states (7). The bound of 10 holds while k is at most 3.
+- A fabric reset releases the request as it starts, and the slave's first edge out of reset comes at least one fabric cycle later, as in the case above. The first transfer after the reset also takes at most 2k + 3 wait states (7, within 16).
+- A core reset that clears the acknowledge before the slave has sampled it ends the transfer with ERROR. The slave samples the core-down flag no later than it would have sampled the acknowledge, or one edge later if the reset falls in the synchronizer's window, and the ERROR's first cycle adds one more. Such a transfer takes at most 2k + 5 wait states (9). A transfer taken as the flag clears finds the acknowledge already low and gets either the zero-wait ERROR or an OKAY after k + 4.
+
+The ratio limits under Ports come from these cases. The lower one keeps k at 2 or less, which the bound of 9 needs. The fabric reset needs it too, because every change that the acknowledge of an access cut short by the reset can still make then comes before the slave's second edge out of reset, and so cannot complete the first transfer after it. The upper one keeps the shortest core reset visible in the fabric domain. The core stays in reset for more than seven core cycles after ``core_rst_n`` falls, and the core-down flag needs that time to span a ``fab_clk`` edge and the synchronizer's window.
+
+The testbench's fabric monitor checks 10 wait states, and 16 for the first transfer after a fabric reset and for transfers near a core reset. It runs ``fab_clk`` at 20 ns only.
 
 Resets
 ------
@@ -289,7 +309,7 @@ Core reset (``core_rst_n`` low)
    In the fabric domain the core's reset state passes a two-stage ``fab_clk`` synchronizer and becomes the core-down flag. It is set within 3 fabric cycles after ``core_rst_n`` falls and cleared within 3 fabric cycles after the core leaves reset. While it is set, every taken transfer ends with ERROR, and a pending transfer that has not yet seen its acknowledge ends with ERROR. A transfer taken in the fabric cycle at either end of the window may get either answer. A transfer that ends with ERROR has no lasting effect, because a write that reached the core before the reset is cleared by it. After the core leaves reset it ignores a request that is already high until it has seen it low.
 
 Fabric reset (``fab_rst_n`` low)
-   clears the slave and its synchronizers. ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``ahb_irq`` 0 during the reset. The core keeps its registers and keeps running, and the CSI stream is not disturbed. A transfer in flight is either performed completely or not at all, because the held address, data and direction have no reset. The acknowledge synchronizer resets to busy, so the first transfer after the reset waits until the core's old acknowledge has been seen low, at most 16 wait states.
+   clears the slave and its synchronizers. ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0, ``ahb_hrdata`` 0 and ``ahb_irq`` 0 during the reset. It also clears the core-down flag, which is set again within 3 fabric cycles after the reset ends if the core is still in reset. A transfer taken before then waits and ends with ERROR. The core keeps its registers and keeps running, and the CSI stream is not disturbed. A transfer in flight is either performed completely or not at all, because the held address, data and direction have no reset. The acknowledge synchronizer resets to busy, so the first transfer after the reset waits until the core's old acknowledge has been seen low, at most 16 wait states.
 
 Where requests meet
 -------------------
@@ -313,7 +333,7 @@ Where requests meet
    * - ``bist_start`` during traffic
      - the March run has the SRAM ports from the cycle after its start, and a datapath access decided before the start can still be made in the start cycle; the datapath's reads, write-backs and buffered writes stop, weights are 0, and the datapath restarts after ``bist_done``
    * - ``bist_start`` rising again during a run
-     - ignored; a new run needs ``bist_start`` low and then high after ``bist_done``
+     - ignored; only a later rise starts a new run (Memory test)
    * - history or persistence read and write-back in the same cycle
      - the read goes first; the write waits in a two-word buffer and is performed in the next free cycle
    * - core reset during a pending AHB transfer

@@ -179,7 +179,7 @@ The sequencer follows the sideband through four states: idle (after a restart, w
 
 The pilot phase of a symbol is the index modulo 12 of its first pilot, which must lie at carrier 0, 3, 6 or 9. After it, every carrier at a multiple of 3 with that phase must be a pilot, and no other carrier may be one except the mode's last carrier, which must be a pilot in every symbol (the band-edge continual pilot).
 
-These are protocol errors. A carrier sets the ERROR_CAUSE bit of every row that applies to it, and STATUS.ERROR in the same cycle.
+These are protocol errors. A carrier sets the ERROR_CAUSE bit of every row that applies to it, and STATUS.ERROR in the same cycle. A carrier without ``br_symbol_start`` in run is judged by every row at its own index, with its symbol's mode and pilot phase, also when it raises JUMP or MODE_CHANGE. A carrier with ``br_symbol_start`` raises only START_INDEX, MODE_ILLEGAL and EARLY_START.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ These are protocol errors. A carrier sets the ERROR_CAUSE bit of every row that 
    * - MODE_CHANGE
      - in run, a carrier without ``br_symbol_start`` whose ``br_mode`` differs from the symbol's
    * - PILOT
-     - a carrier of a symbol that breaks the pilot rule above: a pilot off the phase or off the multiples of 3, a non-pilot where the phase needs a pilot, or no pilot among carriers 0 to 9 (raised at carrier 9)
+     - a carrier of a symbol that breaks the pilot rule above: a pilot off the phase or off the multiples of 3, a non-pilot where the phase needs a pilot, the mode's last carrier excepted (EDGE checks it), or no pilot among carriers 0 to 9 (raised at carrier 9)
    * - EDGE
      - a carrier of a symbol at the mode's last index that is not a pilot
    * - MODE_ILLEGAL
@@ -213,7 +213,7 @@ A carrier is live when it is a carrier of a symbol and raised no error other tha
 Restarts and warm-up
 ~~~~~~~~~~~~~~~~~~~~
 
-A restart is a core reset, a CTRL.RESTART write, the start of a March run, any protocol error, or an accepted symbol start whose mode differs from the previous accepted symbol's (every start after a core reset). A restart sets the warm-up count to zero. A CTRL.RESTART write, a March start and an error other than EARLY_START also send the sequencer to idle (abort for an error), so the rest of the open symbol is not live. During a March run the sequencer is held in idle and accepts no symbol start. The first start that can be accepted after the run is the one presented in the cycle in which ``bist_done`` is first presented high, or later.
+A restart is a core reset, a CTRL.RESTART write, the start of a March run, any protocol error, or an accepted symbol start whose mode differs from the previous accepted symbol's (every start after a core reset). A restart sets the warm-up count to zero. A CTRL.RESTART write, a March start and an error other than EARLY_START also send the sequencer to idle (abort for an error), so the rest of the open symbol is not live. A carrier presented in the cycle of a CTRL.RESTART write or of a March start (both cycles are defined under Trusted carriers) is handled after the restart. It is live only if it is an accepted symbol start, and at a March start no start is accepted. During a March run the sequencer is held in idle and accepts no symbol start. The first start that can be accepted after the run is the one presented in the cycle in which ``bist_done`` is first presented high, or later.
 
 A symbol is a warm-up symbol when the warm-up count is below four at its start. A warm-up symbol takes each pilot's power directly into its column and writes persistence counts from zero, and its carriers are not trusted. When a warm-up symbol's last carrier is live the count rises by one, and STATUS.WARM is set when it reaches four. From the second warm-up symbol on, a symbol's pilot phase must be its predecessor's plus 3, modulo 12. If it is not, the count goes back to zero when the first pilot is taken, and this symbol becomes the first of the four again. A symbol that is cut short by an error leaves the count at zero, whether it was a warm-up symbol or not. STATE gives the count, and STATE bit 2 (warm-up) is 1 whenever the count is below four.
 
@@ -320,7 +320,7 @@ Crossings are bounded in the SDC by ``set_max_delay 8.695 -ignore_clock_latency`
 Modes and test
 --------------
 
-``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has both at 1 and both clocks at 40 ns. Every flip-flop is replaced by a scan flip-flop after synthesis, and the flow stitches eight chains of equal length (1,421 or 1,420 flops) by placement. The fabric-domain flops close chain 7 behind a lockup latch (sg13g2_dllrq_1). Every clock gate is a ``csi_clock_gate`` instance (sg13g2_slgcp_1) with its test enable on ``scan_en``, and synthesis infers none. Gates sit per branch and per stage on the pipeline's valid bits, and each delay line sits under one gate per branch. In ``test_mode`` the core reset synchronizer is bypassed so that the tester owns the reset.
+``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has both at 1 and both clocks at 40 ns. Every flip-flop is replaced by a scan flip-flop after synthesis, and the flow stitches eight chains by placement, equal in length within 2%. The csi_top integration notes give each level's chain lengths (Test). The fabric-domain flops close chain 7 behind a lockup latch (sg13g2_dllrq_1). Every clock gate is a ``csi_clock_gate`` instance (sg13g2_slgcp_1) with its test enable on ``scan_en``, and synthesis infers none. Gates sit per branch and per stage on the pipeline's valid bits, and each delay line sits under one gate per branch. In ``test_mode`` the core reset synchronizer is bypassed so that the tester owns the reset.
 
 Size
 ----
