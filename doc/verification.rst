@@ -18,6 +18,8 @@ Reference model
      - writes every case into ``tests/cases`` and prints its figures
    * - ``python3 model/csi_model.py run CASE.stim --exp OUT``
      - runs one stimulus, checks its reads and writes the expected words
+   * - ``python3 model/gen_rev1_cases.py``
+     - writes every rev1 case into ``tests/cases``; ``--compare REFERENCE GENERATED`` compares two folders of them (``make cases``)
    * - ``python3 model/csi_model.py --list-prbs``
      - pilot sign w and the PRBS register at each segment's first carrier, modes 1 to 3
    * - ``cd model && python3 -m unittest``
@@ -85,8 +87,23 @@ The signal is made as an equalizer would see it. Each branch has its own multipa
      - 15, mode 1
      - 2,640
      - a fabric reset and a March run in mid-symbol, a second ``bist_start`` during the run, a core reset in mid-symbol
+   * - rev1_window_edge
+     - 105,381
+     - 50, modes 1 to 3
+     - 17,472
+     - a carrier that no symbol takes in the cycle after a trusted symbol's last carrier (PAST_LAST, START_INDEX, MODE_ILLEGAL), and a March run whose first cycle holds the next symbol's start; the band-edge words of the symbol before
+   * - rev1_read_registers
+     - 32,704
+     - 28, mode 1
+     - 3,668
+     - an early start after carrier 675 with interferers on branch 2, and accepted starts in the three cycles after a last carrier; the persistence counts and history columns that the trusted carriers before them use
+   * - rev1_boundary_mix
+     - 151,425
+     - 80, modes 1 to 3
+     - 19,732
+     - random starts, errors, restarts and March starts within the last 50 carriers of trusted symbols and in the cycles after their last carriers, with interferers at both band edges
 
-All six together take 154,752 cycles.
+All six release cases together take 154,752 cycles. The three boundary cases exist for revision 1 only and are written by ``model/gen_rev1_cases.py`` with the other rev1 cases.
 
 workload
    We set INPUT_SHIFT 3, ALPHA 2, CSI_OFFSET 60, CSI_STEP 2, COMB_OFFSET 140 and COMB_STEP 0, so that the weights spread over their range. Two weak co-channel carriers on branch 3 are flagged and erased. After the last symbol we read STATUS, STATE, ERROR_CAUSE, two SEGCOUNT registers, ID and CONFIG. Of the trusted branch weights 8% are 0 and 2.5% are 31, and the combined weights spread from 0 to 63 with a median near 34.
@@ -139,6 +156,15 @@ nbi
 
 bist_reset
    A fabric reset falls at carrier 300 of a trusted symbol and must not disturb a word, and PILOT is read 8 cycles after it. ``bist_start`` rises at carrier 900 of the same symbol, so weights are 0 from 12 carriers before the run's start, traffic continues through the run, and ``bist_start`` rises again 2,000 cycles into it. STATE reads 0x41 during the run and STATUS.BIST is set after it. After a second warm-up, ``core_rst_n`` is held low for 5 cycles at carrier 702 of a trusted symbol while the carriers continue. A new symbol starts in the first cycle that can be taken, and the registers read their reset values until they are written again.
+
+rev1_window_edge
+   We run at the reset settings, with WEIGHT written as its reset value 0x20702070 because the model's reset table holds 0x20002000 for it. The noise rises toward both band edges, so the edge weights stay off their clamps. Nine parts each send four warm-up symbols and a trusted symbol, and in the cycle after its last carrier a line that no symbol takes: PAST_LAST at index 1407, 3, 1401, 1410 and 1413, START_INDEX at index 3 and MODE_ILLEGAL at index 0 in mode 1, and PAST_LAST at index 2811 in mode 2 and 5619 in mode 3. Every one of these indices is a multiple of 3, so the line looks like a column to the window schedule. ERROR_CAUSE is read and cleared after each part. In a tenth part ``bist_start`` is first high in the last carrier's cycle minus one, so the March run starts in S = LAST + 1, and the next symbol follows back to back with its start in S. None of these events clears anything, so the last trusted words (carriers 1402 and 1403, 2806 and 2807, 5614) must be those of the symbol alone.
+
+rev1_read_registers
+   We run at the reset settings, with WEIGHT written as above. Branch 2 carries interferers on carriers 601, 604 ... 697 of every symbol, and every second one of them (604, 610 ... 694) is six times as strong as the others, so it is flagged in every symbol. Branch 0 has two on carriers 1393 and 1396. After the warm-up a trusted symbol is cut by an accepted start after carrier 675 (EARLY_START), so the count of carrier 664, 12 cycles before the start, rises to 2 and the carrier is erased. The start's symbol begins a new warm-up, and its trusted symbol is followed by accepted starts in the three cycles after its last carrier. Carriers 1393 to 1396, 10 to 13 cycles before the second start, are trusted, and the carriers with interferers among them are erased. Both parts run twice with other data.
+
+rev1_boundary_mix
+   The generator draws 14 boundaries from a fixed seed, six in mode 1, one each in modes 2 and 3 and six more in mode 1, and each section has its own NBI setting (NB_ERASE 1, 2, 3 and 2, NB_ENABLE 1). Each boundary has four warm-up symbols and a trusted symbol. Half of the trusted symbols are cut within their last 50 carriers, half of those just after the first carrier of a persistence word (32 carriers) or of a history word (12 carriers). The others are sent in full. A run of one to four events follows in consecutive cycles, with at least one error or March start: accepted starts, carriers of the started symbol, carriers that no symbol takes, starts at a nonzero index or in mode 0, idle cycles, a change of ``br_mode`` and a March start in any of these cycles. A boundary ends with the rest of a started symbol, an idle gap or, after a March start, idle cycles up to the run's end. One gap holds a CTRL.RESTART write. On every branch the carriers within 48 of the first and 96 of the last, pilots aside, carry interferers at fixed places, flagged in every symbol, and others drawn anew in each symbol, so that the persistence counts at both ends of the band differ from word to word. The case raises EARLY_START 7 times, JUMP 3 times, MODE_ILLEGAL 3 times, START_INDEX and PAST_LAST twice each and MODE_CHANGE once, and has 3 March runs.
 
 Review items
 ------------
