@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN ?= design.json
-LEVEL ?= csi_top
+LEVEL ?= csi_top_compact_eco
 THREADS ?= 8
 
 include mk/levels.mk
@@ -129,73 +129,61 @@ clocks: $(BUILD)/$(CLOCK_STAGE).odb
 	$(MAKE) clock-report CLOCK_STAGE=$(CLOCK_STAGE)
 
 include mk/checks.mk
-include mk/eco.mk
 include mk/views.mk
-include mk/compact.mk
+include mk/cases.mk
+
+# SPARE LIST
+# Name, cell and origin of every spare, for a later metal-only change.
+.PHONY: spare-list
+spare-list: $(BUILD)/spares.csv
+
+$(BUILD)/spares.csv: $(BUILD)/final.odb scripts/spare_list.tcl
+	SPARE_ODB=$< SPARE_LIST=$@ $(OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(BUILD)/spare_list.log
 
 # WHOLE SIGN-OFF
-# Both revisions from the same build, in two chains side by side once the base's final
-# database is written. The base's: every check of the command in both modes on its final
-# database, then the project's own checks on it and its hand-off views. The ECO
-# revision's: the ECO from the base's final database, the command on it with its own
-# limits, its own checks (with the changed-instance count) and its views. The base's
-# command runs on SIGNOFF_JOBS cores while the ECO takes THREADS. Misses are listed in
-# tb/pending.
-.PHONY: signoff signoff-base signoff-revision own-checks
+# The layout to GDS with its spare list, then the whole sign-off run in both modes on
+# SIGNOFF_JOBS cores, the project's own checks and the hand-off views with their
+# self-tests. Misses are listed in tb/pending.
+.PHONY: signoff own-checks
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 6
+LEVEL_SDC := constraints/compact
 
-signoff: $(BUILD)/final.gds
-	$(MAKE) -j2 signoff-base signoff-revision 2>&1 | tee build/signoff.log
-
-signoff-base:
+signoff: $(BUILD)/final.gds $(BUILD)/spares.csv
 	{ status=0; \
-	  $(SIGNOFF) run signoff/csi_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -j1 own-checks || status=1; \
-	  $(MAKE) -j1 views || status=1; \
-	  exit $$status; }
+	  $(MAKE) -j1 views views-selftest VIEWS_SDC=$(LEVEL_SDC) || status=1; \
+	  exit $$status; } 2>&1 | tee build/signoff.log
 
-signoff-revision:
-	{ status=0; \
-	  $(MAKE) -j1 signoff-eco || status=1; \
-	  $(MAKE) -j1 views-eco || status=1; \
-	  exit $$status; }
-
+# Scan shift through every chain, the four-state reset check, the clock targets on the
+# sign-off run's parasitics, hold-buffer area, the cases regenerated from the model, and
+# each check's self-test.
 own-checks:
 	{ status=0; \
 	  $(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) x-check || status=1; \
 	  $(MAKE) clock-report CLOCK_STAGE=final CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	  $(MAKE) area AREA_STAGE=final || status=1; \
-	  $(MAKE) eco-estimate ECO_STAGE=final || status=1; \
+	  $(MAKE) cases-selftest || status=1; \
 	  $(MAKE) checks-selftest || status=1; \
 	  exit $$status; } 2>&1 | tee build/own-checks.log
 
 # CONTINUOUS INTEGRATION
-# Side by side: the function checks and the model's self-checks; for the base and the
-# derivative the flow to placement, the early sign-off on the placed database and the
-# floorplan and scan check with the level's own targets; and the metal-only ECO's patched
-# model, its cases and its design and bench checks on the patched RTL.
-.PHONY: ci ci-function ci-level ci-base ci-compact ci-compact-eco
-CI_THREADS ?= 7
-CI_FUNCTION_JOBS ?= 4
+# Side by side: the model's self-checks, the cases regenerated and compared, and the
+# command's function checks; and the flow to placement, the early sign-off on the placed
+# database and the floorplan and scan check.
+.PHONY: ci ci-function ci-layout
+CI_THREADS ?= 8
+CI_FUNCTION_JOBS ?= 6
 
 ci:
-	$(MAKE) -j4 ci-function ci-base ci-compact ci-compact-eco
-
-ci-level: place early check-floorplan
-
-ci-base:
-	$(MAKE) ci-level THREADS=$(CI_THREADS)
-
-ci-compact:
-	$(COMPACT) ci-level THREADS=$(CI_THREADS)
-
-ci-compact-eco: eco-source
-	python3 -m unittest discover -s $(COMPACT_ECO_SOURCE)/model -p 'test_*.py'
-	$(MAKE) eco-cases-selftest
-	$(SIGNOFF) run signoff/csi_top_compact_eco.toml --only design,bench --out build/signoff-ci-eco -j 2
+	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
 	python3 -m unittest discover -s model -p 'test_*.py'
-	$(SIGNOFF) run signoff/csi_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_FUNCTION_JOBS)
+	$(MAKE) cases-selftest
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_FUNCTION_JOBS)
+
+ci-layout:
+	$(MAKE) place early check-floorplan THREADS=$(CI_THREADS)

@@ -62,6 +62,9 @@
       "+test=rev1_nbi",
       "+test=rev1_bist_reset",
       "+test=rev1_erasure",
+      "+test=rev1_window_edge",
+      "+test=rev1_read_registers",
+      "+test=rev1_boundary_mix",
       "+test=ahb"
     ]
   },

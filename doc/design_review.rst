@@ -317,3 +317,26 @@ The metal-only ECO of the derivative (plan, Metal-only ECO csi_top_compact_eco) 
      - serious
      - Every gate stays within a group pitch (150 um) of its registers, the NOR functions that have no NOR2 that near are made of a mux and an inverter, and a spare buffer beside the decode's gate drives the way to the read-data register.
      - runs e01 (trial 4: worst 0.659 ns on the flow's extraction) and e04; the electrical check of the release run c08
+
+
+Two faults of the RTL at symbol boundaries were found after release 1.2, with stimuli that no released case sent (R29 and R30). Both are in every released revision, at REVISION 0 and 1. The RTL was mended and csi_top_compact_eco laid out again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R29
+     - The window schedule took every carrier at a multiple of 3 as a column, live or not. A column that the symbol's last column CMAX meets one cycle later takes CMAX's second phase on the shared multiplier, so W[CMAX] is formed from its pair and the last trusted carriers of the symbol come out wrong (weights up to 6 off). A stray carrier in end (PAST_LAST at index 1407 after carrier 1404), a start that is not accepted (START_INDEX at such an index, MODE_ILLEGAL at index 0) and a start presented in the first cycle of a March run that began one cycle after the last carrier all did it, in every mode.
+     - serious
+     - Only live carriers at multiples of 3 are columns of the schedule (plan, Carrier timing and latency).
+     - the case rev1_window_edge (17 words wrong on the released RTL, none on the mended RTL) and the random boundary case rev1_boundary_mix; the fault planted again in a copy (tests/faults/window_columns.patch), which the command's faults check must see fail rev1_window_edge
+   * - R30
+     - Each memory has two read registers, and every read took the register that the read before it did not use. Every accepted start reads word 0, so two more reads soon after a word's read reloaded its register while trusted carriers still used it: an early start soon after a persistence word was read (counts taken from the wrong word, an erasure missed), and three starts in a row after a symbol's last carrier (the last history column updated from the wrong word). A legal stream never does this, because the first read after a start comes 12 or 32 cycles later.
+     - serious
+     - Word 0 of an accepted start is read one cycle later for the history and four cycles later for the persistence, into the register that the start took, when no trusted carrier of the symbol before can still use either register (plan, Memories).
+     - the case rev1_read_registers (6 words wrong on the released RTL, carrier 664 of input A among them, none on the mended RTL) and rev1_boundary_mix; the fault planted again in a copy (tests/faults/start_reads.patch), which the faults check must see fail rev1_read_registers

@@ -1,18 +1,8 @@
-# LEVELS
-# csi_top (the base, and with eco/ the ECO revision) runs the flow on its defaults.
-# csi_top_compact, the derivative, runs the same scripts with the settings below (plan,
+# LEVEL
+# csi_top_compact_eco runs the flow's scripts with the derivative's settings below (plan,
 # Derivative), and make passes them to every stage through the environment.
-ifeq ($(LEVEL),csi_top)
-BUILD ?= build/csi_top
-LEVEL_VARS :=
-ECO_VARS :=
-FINISH_START := eco
-FINISH_VARS :=
-PLACE_START := pdn
-FUNC_SDC_FILES := constraints/func.sdc
-SHIFT_SDC_FILES := constraints/shift.sdc
-else ifneq ($(filter $(LEVEL),csi_top_compact csi_top_compact_eco),)
-BUILD ?= build/$(LEVEL)
+ifeq ($(LEVEL),csi_top_compact_eco)
+BUILD ?= build/csi_top_compact_eco
 SYNTH_LATE_FLOPS := 1
 FUNC_SDC := constraints/compact/func.sdc
 CORE_WIDTH ?= 2253.60
@@ -34,7 +24,7 @@ FINISH_VARS := FINISH_START
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
 else
-$(error unknown LEVEL $(LEVEL): csi_top, csi_top_compact or csi_top_compact_eco)
+$(error LEVEL $(LEVEL) is not built at this commit; each release is built at its own commit (README, Status))
 endif
 LEVEL_SETTINGS := $(foreach name,$(LEVEL_VARS),$(name)=$($(name)))
 ECO_SETTINGS := $(foreach name,$(ECO_VARS),$(name)=$($(name)))

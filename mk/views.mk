@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # GDS, netlists, abstract, Liberty and SPEF at both corners and the SDC of each mode, from
-# one revision's final database. The views are checked against what they were made from
+# the final database. The views are checked against what they were made from
 # once they are written. Nothing here is committed.
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_OUT ?= $(VIEWS_BUILD)/views-handoff
@@ -8,22 +8,16 @@ VIEWS_SDC ?= constraints
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_THREADS ?= 2
 
-ECO_BUILD ?= build/csi_top_eco
-ECO_SIGNOFF_OUT ?= build/signoff-eco
-
 STA := sta -no_init -exit
 VIEWS_ENV := TOP=$(TOP) BUILD=$(VIEWS_BUILD) THREADS=$(VIEWS_THREADS) MACROS="$(MACROS)" \
   VIEWS_ODB=$(VIEWS_BUILD)/final.odb VIEWS_OUT=$(VIEWS_OUT) VIEWS_SDC=$(VIEWS_SDC)
 VIEWS_LOGS := $(VIEWS_OUT)/run
 VIEW_FILES := $(addprefix $(VIEWS_OUT)/$(TOP),.gds .v _pg.v .lef _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
 
-.PHONY: views views-eco views-check views-selftest
+.PHONY: views views-check views-selftest
 
 views: $(VIEW_FILES)
 	$(VIEWS_CHECK)
-
-views-eco:
-	$(MAKE) views VIEWS_BUILD=$(ECO_BUILD) VIEWS_SDC=$(ECO_BUILD)/constraints VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)
 
 # WRITERS
 $(VIEWS_OUT)/$(TOP).gds: $(VIEWS_BUILD)/final.gds

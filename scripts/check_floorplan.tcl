@@ -17,7 +17,7 @@ switch $level {
     set frozen_core {2304.00 1440.18}
     set with_spares 0
   }
-  csi_top_compact {
+  csi_top_compact - csi_top_compact_eco {
     set target_utilization 0.62
     set aspect_range {1.5 1.8}
     set frozen_core {2253.60 1330.56}

@@ -1,18 +1,14 @@
 include = "signoff/csi_top_compact_eco.limits.toml"
-design = "eco/compact_eco/design.json"
+design = "design.json"
 patience = 4
 
-# The metal-only ECO of the derivative (plan, Metal-only ECO): release 1.1's final
-# database with spare gates reconnected, signed off against the patched RTL. The build
-# folder and release 1.1's, whose final database is the start; make passes its own with
-# -D build=... -D base=...
+# Revision 1 in the derivative's outline, with spare cells, at the production stepping's
+# limits. The build folder; make passes its own with -D build=...
 [vars]
 build = "build/csi_top_compact_eco"
-base = "build/csi_top_compact"
 
-# synth: the patched RTL synthesized at the derivative's settings.
 [files]
-synth = "$build/synth/synth.v"
+synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
@@ -33,32 +29,16 @@ sdc = ["constraints/compact/shift.sdc"]
 [power]
 workload = "test=rev1_workload"
 
-# FROZEN
-# Metal only: every cell, filler, tap and tie keeps its master, place and orientation
-# (base_layers), and the clock tree, pins and outline are release 1.1's. The layers below
-# keep every shape: the grid's top layer and the cuts under it, and the top's layers.
-[frozen]
-start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "metal-only functional ECO on release 1.1's masks (plan, Metal-only ECO)"
+# FAULTS
+# The two boundary faults of the released RTL, planted again; the case written for each
+# must fail (design review, R29 and R30).
+[[fault]]
+patch = "tests/faults/window_columns.patch"
+fails = "bench:run/test=rev1_window_edge"
 
-# The ECO's own targets: nothing added, removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/faults/start_reads.patch"
+fails = "bench:run/test=rev1_read_registers"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
