@@ -140,16 +140,31 @@ spare-list: $(BUILD)/spares.csv
 $(BUILD)/spares.csv: $(BUILD)/final.odb scripts/spare_list.tcl
 	SPARE_ODB=$< SPARE_LIST=$@ $(OPENROAD) scripts/spare_list.tcl 2>&1 | tee $(BUILD)/spare_list.log
 
+# RELEASE 1.1 FLOORPLAN
+# The frozen check holds ports, pins and outline to release 1.1's. Its floorplan is built
+# from release 1.1's own commit, in a folder of its own.
+RELEASE_11_COMMIT := b1db6c7
+RELEASE_11 := build/release-1.1
+release-1.1-floorplan: $(RELEASE_11)/floorplan.odb
+
+$(RELEASE_11)/floorplan.odb:
+	rm -rf $(RELEASE_11)
+	mkdir -p $(RELEASE_11)/src
+	git archive $(RELEASE_11_COMMIT) | tar -x -C $(RELEASE_11)/src
+	$(MAKE) -C $(RELEASE_11)/src LEVEL=csi_top_compact BUILD=build/csi_top_compact THREADS=$(THREADS) floorplan \
+	  > $(RELEASE_11)/make.log 2>&1 || { tail -20 $(RELEASE_11)/make.log; exit 1; }
+	cp $(RELEASE_11)/src/build/csi_top_compact/floorplan.odb $@
+
 # WHOLE SIGN-OFF
 # The layout to GDS with its spare list, then the whole sign-off run in both modes on
 # SIGNOFF_JOBS cores, the project's own checks and the hand-off views with their
 # self-tests. Misses are listed in tb/pending.
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks release-1.1-floorplan
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 6
 LEVEL_SDC := constraints/compact
 
-signoff: $(BUILD)/final.gds $(BUILD)/spares.csv
+signoff: $(BUILD)/final.gds $(BUILD)/spares.csv $(RELEASE_11)/floorplan.odb
 	{ status=0; \
 	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -j1 own-checks || status=1; \
@@ -172,7 +187,8 @@ own-checks:
 # CONTINUOUS INTEGRATION
 # Side by side: the model's self-checks, the cases regenerated and compared, and the
 # command's function checks; and the flow to placement, the early sign-off on the placed
-# database and the floorplan and scan check.
+# database, the floorplan and scan check, and the frozen check of ports, pins and outline
+# against release 1.1's floorplan.
 .PHONY: ci ci-function ci-layout
 CI_THREADS ?= 8
 CI_FUNCTION_JOBS ?= 6
@@ -187,3 +203,5 @@ ci-function:
 
 ci-layout:
 	$(MAKE) place early check-floorplan THREADS=$(CI_THREADS)
+	$(MAKE) $(RELEASE_11)/floorplan.odb THREADS=$(CI_THREADS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D stage=place --only frozen --out build/signoff-ci-frozen

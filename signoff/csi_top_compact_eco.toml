@@ -3,13 +3,16 @@ design = "design.json"
 patience = 4
 
 # Revision 1 in the derivative's outline, with spare cells, at the production stepping's
-# limits. The build folder; make passes its own with -D build=...
+# limits. The build folder, the database's stage, and release 1.1's floorplan, built from
+# its own commit (Makefile, RELEASE 1.1 FLOORPLAN); make passes its own with -D.
 [vars]
 build = "build/csi_top_compact_eco"
+stage = "final"
+base = "build/release-1.1"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
+odb = "$build/$stage.odb"
 gds = "$build/final.gds"
 
 [[macro]]
@@ -39,6 +42,14 @@ fails = "bench:run/test=rev1_window_edge"
 [[fault]]
 patch = "tests/faults/start_reads.patch"
 fails = "bench:run/test=rev1_read_registers"
+
+# FROZEN
+# A new layout in release 1.1's outline: ports, pins, their order and the outline are
+# release 1.1's, so that the chip takes it in place of releases 1.1 and 1.2.
+[frozen]
+start = "$base/floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in for releases 1.1 and 1.2 (plan, Derivative)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
