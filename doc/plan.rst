@@ -722,3 +722,14 @@ The testbench is locked and reads each case's stimulus and expected words by nam
 - The ahb run stays in the ECO's bench list. It compares CONFIG with 0x00000045 on every revision, so it fails at its four CONFIG reads on this revision (design review, R27). rev1_erasure checks REVISION instead.
 - Equivalence compares the ECO's final netlist with the patched RTL (rtl) and with a synthesis of the patched RTL at the derivative's settings (equiv). Coverage and mutants run on the patched RTL.
 - Scan shift, the reset check and the clock targets run on the ECO's database, whose clock arrivals must be release 1.1's.
+
+csi_top_compact_eco laid out from the RTL
+-----------------------------------------
+
+Two faults of the RTL at symbol boundaries (design review, R29 and R30) are in every released revision. They are mended in the sequencer alone: the window schedule takes only live carriers as columns (Carrier timing and latency), and word 0 of an accepted start is read later, into the register that the start took (Memories). The mend changes the read decisions that go from the sideband decode to the eight memory wrappers, which is the block's worst setup path (+0.099 ns at slow in release 1.1, Branch input paths), and it needs two new registers there. A patch on spare gates would add a gate and up to a group pitch (150 um) of wire to that path, which has 0.099 ns to spare, so csi_top_compact_eco is laid out again from the RTL instead, with the same function and REVISION as release 1.2, and keeps its own spares for a later change.
+
+- The RTL holds revision 1's weight rule and REVISION field directly, and the model likewise, so the build reads no patched copy. The ECO's patches and scripts stay in eco/ and mk/ and run at release 1.2's commit.
+- Level ``csi_top_compact_eco`` runs the flow's scripts with the derivative's settings (outline, spares, pair stage, post-route ECO stage) into its own build folder, and is signed off at the derivative's locked limits.
+- Ports, pins, their order and the outline are release 1.1's, so that the block fits in place of releases 1.1 and 1.2. The frozen check compares them with release 1.1's floorplan, which make builds from release 1.1's own commit.
+- The cases rev1_window_edge, rev1_read_registers and rev1_boundary_mix send the stimuli of the two faults, and a random mix of starts, errors, restarts and March starts near the end of trusted symbols, with expected words from the model. Each fails on the released RTL and passes on the mended RTL, and each fault is planted again in a copy for the command's faults check, which must see its case fail.
+- Latency and throughput do not change. The rev1 replay cases still expect every word in the cycle of the released case.

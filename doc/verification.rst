@@ -200,7 +200,7 @@ tb/csi_tb.sv has seven runs: one for each case (``+test=workload``, ``modes``, `
 Surviving mutants
 -----------------
 
-The mutant draw of the sign-off command leaves these survivors (the same six in r16 and r17, and in the derivative's release run c06, as its mutants 13, 24, 29, 32, 98 and 102). On the RTL laid out in run c10, the draw of run f01, made on the bench without the AHB case (whose CONFIG reads fail on revision 1, design review R27), leaves five of them (mutants 13, 24, 30, 99 and 103), and no longer the persistence write-backs, which the boundary cases catch. It also leaves the stage 14 gate below (mutant 93, first seen in run e02), and two mutants of the AHB slave (15, the core-down flag held low, and 107, the ERROR answer to a bad size or a core that is down), which only the AHB case drives; whether it catches them is not measured while it fails. Each was compared with the RTL and the specification by reasoning, set out below, and no port can see any of them, so no test can kill them. The bars allow for them.
+The mutant draw of the sign-off command leaves these survivors (the same six in r16 and r17, and in the derivative's release run c06, as its mutants 13, 24, 29, 32, 98 and 102). On the RTL laid out in run c10, the draw of run f01, made on the bench without the AHB case (whose CONFIG reads fail on revision 1, design review R27), leaves five of them (mutants 13, 24, 30, 99 and 103); the persistence write-backs are not among its survivors, and whether it drew that mutant was not traced. It also leaves the stage 14 gate below (mutant 93, first seen in run e02), and two mutants of the AHB slave (15, the core-down flag held low, and 107, the ERROR answer to a bad size or a core that is down), which only the AHB case drives; whether it catches them is not measured while it fails. Each was compared with the RTL and the specification by reasoning, set out below, and no port can see any of them, so no test can kill them. The bars allow for them.
 
 .. list-table::
    :header-rows: 1
