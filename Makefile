@@ -158,15 +158,17 @@ $(RELEASE_11)/floorplan.odb:
 # WHOLE SIGN-OFF
 # The layout to GDS with its spare list, then the whole sign-off run in both modes on
 # SIGNOFF_JOBS cores, the project's own checks and the hand-off views with their
-# self-tests. Misses are listed in tb/pending.
+# self-tests. Misses are listed in tb/pending. SIGNOFF_FLAGS=--record writes the level's
+# row of runs/signoff.csv, for a release whose database changed.
 .PHONY: signoff own-checks release-1.1-floorplan
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 LEVEL_SDC := constraints/compact
 
 signoff: $(BUILD)/final.gds $(BUILD)/spares.csv $(RELEASE_11)/floorplan.odb
 	{ status=0; \
-	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -j1 own-checks || status=1; \
 	  $(MAKE) -j1 views views-selftest VIEWS_SDC=$(LEVEL_SDC) || status=1; \
 	  exit $$status; } 2>&1 | tee build/signoff.log
