@@ -23,7 +23,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 SIGNOFF := signoff
 
-.PHONY: flow layout synth scan floorplan pdn spares place cts groute route eco-stage pairs final early check-floorplan clocks picture picture-route FORCE
+.PHONY: flow layout synth scan floorplan pdn spares place cts groute route eco-stage pairs shift-hold final early check-floorplan clocks picture picture-route FORCE
 
 flow: place
 layout: final
@@ -39,6 +39,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco-stage: $(BUILD)/eco.odb
 pairs: $(BUILD)/pairs.odb
+shift-hold: $(BUILD)/shift_hold.odb
 final: $(BUILD)/final.gds
 
 # STAGE INPUTS
@@ -86,6 +87,10 @@ $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
 # and the finish.
 $(BUILD)/pairs.sum: $(BUILD)/eco.odb FORCE
 	$(call digest,flow/pairs.tcl flow/pair_arrivals.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/eco.odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS))
+
+# Hold and removal in shift, on the pair stage's database (flow/shift_hold.tcl).
+$(BUILD)/shift_hold.sum: $(BUILD)/pairs.odb FORCE
+	$(call digest,flow/shift_hold.tcl flow/hold_fix.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/pairs.odb $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES),$(LEVEL_SETTINGS))
 
 $(BUILD)/final.sum: $(BUILD)/$(FINISH_START).odb FORCE
 	$(call digest,flow/finish.tcl $(COMMON) $(BUILD)/$(FINISH_START).odb $(FUNC_SDC_FILES),$(LEVEL_SETTINGS) $(FINISH_SETTINGS))

@@ -17,9 +17,10 @@ LEVEL_VARS := SYNTH_LATE_FLOPS FUNC_SDC CORE_WIDTH CORE_HEIGHT PLACE_START PLACE
 ECO_PORT_BUDGETS := extracted
 ECO_VARS := ECO_PORT_BUDGETS
 # Back-to-back pairs over the target after the ECO stage move to a matching leaf of their
-# own clock gate (flow/pairs.tcl), a stage between the ECO stage and the finish. A setting
+# own clock gate (flow/pairs.tcl), and hold and removal endpoints short in shift get delay
+# cells (flow/shift_hold.tcl), two stages between the ECO stage and the finish. A setting
 # of the finish alone, it counts only in its digest.
-FINISH_START := pairs
+FINISH_START := shift_hold
 FINISH_VARS := FINISH_START
 FUNC_SDC_FILES := constraints/compact/func.sdc constraints/func.sdc
 SHIFT_SDC_FILES := constraints/compact/shift.sdc constraints/shift.sdc
