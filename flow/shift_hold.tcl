@@ -53,7 +53,7 @@ proc shift_endpoints {name margin} {
     "extract_corners $build/$name.spef" \
     "foreach corner {slow fast} { read_spef -corner \$corner $build/${name}_\$corner.spef }" \
     "source flow/hold_fix.tcl" \
-    "foreach corner {slow fast} { set scene \[sta::find_scene \$corner\]; puts \[format {shift_hold: %s, shift mode, %s corner, setup slack %.3f ns, hold slack %.3f ns} $name \$corner \[sta::worst_slack_scene \$scene max\] \[sta::worst_slack_scene \$scene min\]\] }" \
+    "foreach corner {slow fast} { set scene \[sta::find_scene \$corner\]; puts \[format {shift_hold: %s, shift mode, %s corner, setup slack %.3f ns, hold slack %.3f ns} $name \$corner \[expr {1e9 * \[sta::worst_slack_scene \$scene max\]}\] \[expr {1e9 * \[sta::worst_slack_scene \$scene min\]}\]\] }" \
     "set file \[open $build/$name.endpoints w\]" \
     "foreach endpoint \[hold_endpoints $margin\] { puts \$file \[lrange \$endpoint 1 2\] }" \
     "close \$file"] \n]
@@ -87,6 +87,10 @@ if {[llength $short]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # The placer's grid is set up before any cell is inserted, since insert_buffer legalizes
+  # each new cell on it and stopped with a floating-point fault (pointOffMacro) on a
+  # database read from disk without it.
+  detailed_placement
   estimate_parasitics -global_routing
   global_route -start_incremental
   set inserted [insert_hold_cells $short $margin hold_shift]
