@@ -479,6 +479,9 @@ Scan shift runs with ``test_mode`` and ``scan_en`` at 1 and both clock pins driv
    * - csi_top_compact, csi_top_compact_eco
      - c07 (release 1.1), c09 (release 1.2)
      - 1,449 or 1,450, spare flops included
+   * - csi_top_compact_eco
+     - c10 (release 1.3)
+     - 1,450 in every chain, spare flops included
 
 Chain 7 ends on the fabric-domain flops behind a lockup latch that is transparent while ``core_clk`` is low, so ``scan_out[7]`` is timed against ``fab_clk``. ``scan_en`` also opens every clock gate. Only shift is constrained as a test mode. Capture with ``scan_en`` at 0 is not a separate mode in the block's constraints. Since r14 the fabric tree is balanced to the core tree's mean arrival, and shift meets hold between the two trees (r17).
 
@@ -660,3 +663,29 @@ It changes what a weight of 0 means. In every earlier revision a weak carrier ca
 A carrier that is not trusted (warm-up, errors, March runs) gives 0 in every field on every revision. With REVISION 0 the outer decoder must not mark erasures from the combined weight, because weak carriers are far more common than narrowband interferers and would use up the 16 erasures that RS(204,188) corrects in a packet.
 
 The patch uses 31 of the 620 spare gates: 8 NOR2, 5 NAND2, 8 inverters, 9 muxes and 1 buffer, each within 139 um of the centre of the registers that it serves. runs/c09_spare_use.csv lists them with their functions and nets, and runs/c09_spares_left.csv the 713 spare cells left for a later change (589 gates and the 124 spare flops), both written by the patch script from the release database. Every cell, filler, tap and tie keeps its master and place, so the base layers are release 1.1's. The masks that change are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape (runs/c09_release_run.rst).
+
+csi_top_compact_eco laid out from the RTL
+-----------------------------------------
+
+Release 1.3 is csi_top_compact_eco laid out again from the RTL, with the two faults at symbol boundaries mended (design review, R29 and R30; plan, csi_top_compact_eco laid out from the RTL). Function, registers, REVISION (CONFIG reads 0x00000145), latency, throughput, ports, pin sides and positions, pin order, outline and supplies are release 1.2's, and the sign-off command's frozen check holds ports, pins, pin order and outline to release 1.1's floorplan. The block therefore takes the place of release 1.1 or 1.2 in the chip floorplan unchanged. Every mask is new, and so are the netlist, parasitics, timing models, constraints files and GDS, so the chip takes this release's own hand-off views. The figures of this section come from run c10 and the sign-off run on its database (runs/c10_layout.rst).
+
+The faults of releases 1.0, 1.1 and 1.2 give wrong weights on trusted carriers in these cases, and only in them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - trusted words that can be wrong
+   * - in the cycle after a symbol's last carrier, a carrier at an index that is a multiple of 3 that no symbol takes: one in end (PAST_LAST), a start that is not accepted (START_INDEX at such an index, MODE_ILLEGAL at index 0), or a start presented in the first cycle of a March run that starts in that cycle
+     - the last three or so carriers of the symbol (1402 and 1403 in mode 1, weights up to 6 off)
+   * - an accepted start soon after another read of the same memory: an early start within 12 cycles after a carrier at a multiple of 32, a start that follows an error shortly after a start, or accepted starts in each of the three cycles after a symbol's last carrier
+     - carriers 10 to 13 cycles before the start: persistence counts taken from the wrong word (an erasure missed or added), and the last history columns updated from the wrong word
+   * - any legal stream of back-to-back or spaced symbols without errors or March runs at a boundary
+     - none
+
+REVISION reads 1 on release 1.2 and on release 1.3, so software cannot tell them apart by the block's registers. A chip that needs to know which parts carry the faults takes it from its own identification.
+
+- Netlist. 71,313 cells after synthesis. Scan chains as in Test above; the spare groups are the derivative's 124, listed in the spare list that make writes (744 cells), and none is used.
+- Timing. Setup slack at slow +0.110 ns, hold slack at fast +0.027 (func) and +0.023 (shift) ns (60 ps uncertainty), shift-mode hold and removal met at every corner (flow/shift_hold.tcl adds 70 delay cells for them); no pin over 0.75 ns.
+- Clocks. core_clk arrivals at slow 1.749 to 2.158 ns (skew 0.409 ns), fab_clk 2.111 to 2.182 ns (skew 0.072 ns); back-to-back pairs worst 0.096 ns at fast. The timing models and the input-logic figures of the tables above are release 1.0's; this release's are in its own views.

@@ -430,3 +430,21 @@ One line per run that decided something. Figures are at the slow corner (1.08 V,
      - 0
      - SIGNOFF OPEN (25 pass, record included; the AHB case's CONFIG reads open); DRC 0, LVS, antenna, frozen, rtl and equiv pass
      - release 1.1's database rebuilt bit for bit; ECO database e01 trial 4's bit for bit; every own check and view passes
+   * - f01
+     - boundary cases on the released and the mended RTL; coverage and mutants on the mended RTL without the AHB case (runs/f01_function.rst)
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the three boundary cases fail on the released RTL (17, 6 and 7 words) and pass on the mended one; 97.95% of lines, 96.31% of branches, mutants 26 of 30 and 16 of 20
+   * - c10
+     - csi_top_compact_eco laid out from the mended RTL: clean clone of 553d603, make final; first sign-off; stage shift_hold added; second sign-off, own checks and views (runs/c10_layout.rst)
+     - GDS, sign-off command, own checks, views
+     - +0.110 (sign-off)
+     - 0
+     - +0.023 at 60 ps (sign-off, shift, fast; first run -0.029 removal in shift)
+     - 0
+     - SIGNOFF OPEN (25 pass; the AHB case's CONFIG reads open); DRC 0, LVS, antenna, frozen, faults, rtl and equiv pass
+     - 72.5% routed, hold buffers 1.83%; release 1.3's database

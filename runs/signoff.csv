@@ -33,19 +33,19 @@ csi_top_compact,setup_slack_ns,0.098964
 csi_top_compact,synth_cells,71552
 csi_top_compact,timed_endpoints,53543
 csi_top_compact,wire_length_um,3.9014e+06
-csi_top_compact_eco,cell_area_um2,1.46932e+06
+csi_top_compact_eco,cell_area_um2,1.46937e+06
 csi_top_compact_eco,core_area_um2,2.99855e+06
 csi_top_compact_eco,die_area_um2,3.07694e+06
-csi_top_compact_eco,excepted_endpoints,402
+csi_top_compact_eco,excepted_endpoints,400
 csi_top_compact_eco,exceptions,10
-csi_top_compact_eco,hold_slack_ns,0.01189
+csi_top_compact_eco,hold_slack_ns,0.023274
 csi_top_compact_eco,max_delays_ns,8.695
 csi_top_compact_eco,period_ns,8.695
-csi_top_compact_eco,power_mw,95.2326
-csi_top_compact_eco,setup_slack_ns,0.098946
-csi_top_compact_eco,synth_cells,71362
-csi_top_compact_eco,timed_endpoints,53543
-csi_top_compact_eco,wire_length_um,3.90813e+06
+csi_top_compact_eco,power_mw,95.1144
+csi_top_compact_eco,setup_slack_ns,0.10997
+csi_top_compact_eco,synth_cells,71305
+csi_top_compact_eco,timed_endpoints,53523
+csi_top_compact_eco,wire_length_um,3.86742e+06
 csi_top_eco,bench_latency_cycles,27
 csi_top_eco,bench_symbol_cycles,5617
 csi_top_eco,bench_window_taps,5

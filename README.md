@@ -8,13 +8,26 @@ Release 1.1 adds the derivative csi_top_compact: the same RTL in a smaller outli
 
 Release 1.2 adds csi_top_compact_eco, a metal-only functional ECO of the derivative made on its spare gates. Weight 0 is kept for erasures: a branch that is not erased gets a weight of at least 1, and the combined weight is 0 only when all four branches are erased or the carrier is not trusted, so that the chip's outer decoder can take it as an erasure flag. CONFIG[11:8] REVISION reads 1 on this revision and 0 on every earlier one, so that software can tell them apart. The patch starts from release 1.1's final database, checked by SHA-256, and reconnects 31 spare gates. No cell is added, removed, resized or moved, and only Metal1 to Metal5 and Via1 to Via4 change.
 
+Release 1.3 lays csi_top_compact_eco out again from the RTL, with two faults at symbol boundaries mended (design review, R29 and R30). A carrier that no symbol takes, presented at a multiple of 3 in the cycle after a symbol's last carrier, took the last column's place on the window's shared multiplier, and a start soon after a memory read could reload a read register that a trusted carrier still used. Both gave wrong trusted CSI words. Function, REVISION, ports, pins, outline, latency and throughput are release 1.2's, and the frozen check holds ports, pins and outline to release 1.1's. Releases 1.0, 1.1 and 1.2 carry both faults.
+
+| release | revisions | built at commit | boundary faults (R29, R30) |
+|---|---|---|---|
+| 1.0 | csi_top (engineering samples), csi_top_eco (production stepping) | 4bf97b2 | carried |
+| 1.1 | csi_top_compact | b1db6c7 | carried |
+| 1.2 | csi_top_compact_eco, metal-only ECO on release 1.1 | 6c11810 | carried |
+| 1.3 | csi_top_compact_eco, laid out again | 84013bc (release commit in runs/release_1.3.rst) | mended |
+
 ![csi_top routed (r17, the databases of release 1.0): SRAM rows in grey; pilot error orange, time smoother blue, frequency smoother green, detector magenta, sequencer red, weight yellow, register file cyan, clock cells black](runs/img/r17_final.png)
 
 ![csi_top_compact routed (run c07, the database of release 1.1; drawn from c07 it is byte for byte c06's picture), colours as above](runs/img/c06_final.png)
 
-![csi_top_compact_eco, the patch's region (run c09, the database of release 1.2): the 31 spare gates used in blue, the wires of the nets on their pins in red, other cells pale in the colours above](runs/img/c09_patch.png)
+![csi_top_compact_eco release 1.2, the patch's region (run c09, the database of release 1.2): the 31 spare gates used in blue, the wires of the nets on their pins in red, other cells pale in the colours above](runs/img/c09_patch.png)
+
+![csi_top_compact_eco release 1.3 routed (run c10), colours as above](runs/img/c10_final.png)
 
 ## Status
+
+**Release 1.3 is the commit that adds runs/release_1.3.rst**; its build and sign-off inputs are those of commit 84013bc, on which its sign-off run was made (runs/release_1.3.rst, runs/c10_layout.rst). The layout is run c10's, made by make from a clean clone with an empty build folder and an empty HOME, with the stage flow/shift_hold.tcl added after its first sign-off run and run by make on the same clone. **csi_top_compact_eco is not signed off: the command's verdict is SIGNOFF OPEN**, with 25 checks passing and the record written by that run (`--record`, so not compared). Every layout, timing and equivalence check passes: setup at slow +0.110 ns, hold at 60 ps +0.023 ns at fast (shift; func +0.027 ns), no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof against the RTL, equiv, the frozen check of ports, pins, pin order and outline against release 1.1's floorplan, and the faults check, which plants each boundary fault again and sees its case fail. What stays open follows from the locked testbench, as in release 1.2: its AHB case expects CONFIG to read 0x00000045 and fails at its four CONFIG reads on revision 1, so bench and gatesim stay open on that case (every other run passes, the boundary cases included, on the RTL and on both netlists), coverage and mutants are not drawn, and the throughput and latency goals have no figure (design review, R27; tb/pending). Every own check passes: scan shift, the reset check, the clock targets at slow, typ and fast with the back-to-back pairs (worst 0.096 ns), the hold-buffer area, and the cases regenerated from the model, each with its self-test. Every hand-off view passes its check and its self-test. Releases 1.0, 1.1 and 1.2 are built at their own commits (Use).
 
 **Release 1.2 is commit 1915877**, the commit that adds runs/c09_release_run.rst; its build and sign-off inputs are those of commit 6c11810, on which the release run was made (runs/release_1.2.rst). One `make signoff-compact-eco` in a clean clone with an empty build folder and an empty HOME built release 1.1's database again, found its final.odb, final.def and final.gds to be release 1.1's by SHA-256, made the patch and ran the sign-off command on it. **csi_top_compact_eco is not signed off: the command's verdict is SIGNOFF OPEN.** Every layout, timing and equivalence check passes (25 checks, the record included): setup at slow +0.099 ns, hold at 60 ps +0.012 ns at fast, no pin over 0.75 ns, DRC, LVS and antennas clean, rtl a full proof against the patched RTL, and the frozen check on base layers, pins, outline, clock tree and the top layers. What stays open follows from the locked testbench: its AHB case expects CONFIG to read 0x00000045 on every revision and fails at its four CONFIG reads on this one, so bench and gatesim stay open on that case, coverage and mutants are not drawn, and the throughput and latency goals have no figure, since only a run named workload prints them (design review, R27; tb/pending). Every own check passes: the start check, scan shift, the reset check, the clock targets with every arrival within 5 ps of release 1.1's, the hold-buffer area, the masks and the ECO's cases, each with its self-test where it has one. Every hand-off view passes its check and its self-test. Releases 1.0 and 1.1 still build (runs/release_1.2.rst).
 
@@ -27,7 +40,36 @@ Release 1.2 adds csi_top_compact_eco, a metal-only functional ECO of the derivat
 
 The RTL is frozen since commit 56a2256, with the outline: a core of 2,304.00 x 1,440.18 um inside a die of 2,324.16 x 1,462.86 um (3.400 mm2). After the freeze it was changed three times, each for a report of a run (doc/plan.rst, RTL freeze).
 
-## Targets
+## Targets of release 1.3
+
+Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. The layout is run c10's, and its sign-off figures come from the release run's sign-off command and own checks on that database (runs/c10_layout.rst), unless a cell names another run.
+
+| target | specification | csi_top_compact_eco, release 1.3 (c10) | source |
+|---|---|---|---|
+| core clock | 8.695 ns (115 MHz) at slow, 0.26 ns setup uncertainty, 5% OCV | WNS +0.110 ns at slow, no failing endpoint; worst path br_index[1] to g_branch[1].u_hist.macro_addr[3] | sign-off slack |
+| hold | 60 ps of uncertainty at every corner and mode | func +0.027 ns (fast), shift +0.023 ns (fast); shift removal and hold met after the shift_hold stage (first sign-off: -0.029 ns removal, -0.003 ns hold) | sign-off slack |
+| data transition | 0.75 ns | met, no pin over | sign-off electrical |
+| clock transition | 0.5 ns, and the command's 150 ps at clock pins | worst clock pin 0.109 ns, clock net 0.166 ns at slow | make clock-report, sign-off clocks |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns at slow | core_clk 1.749 to 2.158 ns, skew 0.409 ns; fab_clk 2.111 to 2.182 ns, skew 0.072 ns | make clock-report |
+| back-to-back pairs | at most 0.1 ns of skew at fast | none over, worst 0.096 ns (pair stage) | make clock-report |
+| port budgets | 3.5 ns in (branches), 3.9 ns out (CSI), AHB 9 ns in and 10 ns out | held by the SDC; sdc, constrained and clocks (port skew 0.202 ns) pass | sign-off |
+| hold buffers | under 8% of cell area | 1.83% (with the 70 shift-mode delay cells) | make area |
+| throughput | a mode 3 symbol in about 5,620 cycles | 5,617 cycles: every word of every rev1 replay case in its cycle of the released case (no figure printed, goal open) | bench; model/gen_rev1_cases.py |
+| latency | 36 cycles plus 3 per two added taps (33 at 5 taps) | 27 cycles, on the same ground (goal open) | bench |
+| size | about 69,400 cells planned; at most 140,000 synthesized | 71,313 cells (the command's synthesis 71,305) | synth_stat.txt, sign-off size |
+| outline | release 1.1's core 2,253.60 x 1,330.56 um and die 3,076,943 um2 (limit 3,080,000) | release 1.1's (frozen check); 61.8% at the start, 72.5% routed | floorplan.log, make area, sign-off frozen |
+| static IR drop | 3% per rail | 0.11% (1.344 mV) at 95.1 mW on rev1_workload | sign-off ir |
+| DRC, LVS, antennas | clean | DRC 0 violations (SRAMs as the kit's black boxes, density not checked); LVS, routing and antenna pass | sign-off |
+| RTL match | the final netlist equals the RTL | rtl a full proof and equiv pass | sign-off rtl and equiv |
+| boundary faults (R29, R30) | trusted words as the model gives them at every boundary | rev1_window_edge, rev1_read_registers and rev1_boundary_mix pass on the RTL and both netlists, and fail on the released RTL (17, 6 and 7 words, run f01); faults check passes | sign-off bench, gatesim, faults; f01 |
+| scan | 8 chains, equal within 2%, every chain shifts | 8 chains of 1,450 with the spare flops, all shift on the routed netlist | make scan-sim |
+| reset | no control output unknown after reset | none unknown | make x-check |
+| mutants | 26 of 30 and 14 of 20 | not drawn by the command (the AHB case fails, open); 26 of 30 and 16 of 20 without it (f01) | f01 |
+| coverage | 90% of lines and branches | not measured by the command (open); 97.95% of lines, 96.31% of branches without the AHB case (f01) | f01 |
+| gate-level simulation | every bench run on both netlists | every run but the AHB case passes on both netlists; the AHB case fails at its CONFIG reads (open) | sign-off gatesim |
+| spare cells | about 1% of cell area, a group within about 150 um of every register | 124 groups, 744 cells, none used; within 150 um of every register (floorplan check) | spare list, make check-floorplan |
+
+## Targets of releases 1.0 to 1.2
 
 Each figure names the run that made it. Runs are listed in runs/runs.rst, each with its record. Figures of the release runs are the same (runs/release_1.0.rst, runs/release_1.1.rst). The ECO revision csi_top_compact_eco's figures come from its release run c09 (the sign-off command's run and make compact-eco-checks), except where a cell names another run. The derivative's figures come from its release run c07 (the sign-off command's run, make compact-checks and the ECO stage's report), except where a cell names another run; c07's databases are c06's up to the post-route ECO stage, and its sign-off figures c06's to the picosecond but for the pair stage's clock wires.
 
@@ -63,45 +105,56 @@ Each figure names the run that made it. Runs are listed in runs/runs.rst, each w
 
 The rows are listed in tb/pending (the list beside the locked testbench; an own check's row by name).
 
-- csi_top_compact_eco, the locked testbench (design review, R27): its AHB case compares CONFIG with 0x00000045 on every revision and fails at its four CONFIG reads on the ECO, which reads 0x00000145 by its specification. Every other check of that case passes. The rows csi_top_compact_eco:bench, gatesim, coverage, mutants and goals in tb/pending follow from it: the command draws no coverage or mutants while a run fails (run e02 measured them without the AHB case: 97.94% of lines, 96.26% of branches, mutants 26 of 30 and 16 of 20), and the throughput and latency goals have no figure because only a run named workload prints them, while the ECO's workload is rev1_workload. Its words all come out in their cycles of release 1.1's case, so throughput and latency are release 1.1's. The testbench is locked and is not changed here, so these stay open, and csi_top_compact_eco is not signed off.
-- csi_top_compact_eco: mutant 93 of the ECO's draw without the AHB case (the enable of stage 14's clock gate in branch 3's interference detector stuck at 1) survives and has not been answered (run e02).
-
-- Back-to-back pairs (own check), both revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The derivative meets the target with its pair stage, which release 1.0's flow does not have. The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
+- csi_top_compact_eco, the locked testbench (design review, R27): its AHB case compares CONFIG with 0x00000045 on every revision and fails at its four CONFIG reads on revision 1, which reads 0x00000145 by its specification. Every other check of that case passes. The rows csi_top_compact_eco:bench, gatesim, coverage, mutants and goals in tb/pending follow from it: the command draws no coverage or mutants while a run fails (run f01 measured them on the mended RTL without the AHB case: 97.95% of lines, 96.31% of branches, mutants 26 of 30 and 16 of 20), and the throughput and latency goals have no figure because only a run named workload prints them, while revision 1's workload is rev1_workload. Its words all come out in their cycles of the released case, so throughput and latency are release 1.1's. The testbench is locked and is not changed here, so these stay open, and csi_top_compact_eco is not signed off.
+- The model's reset value of WEIGHT is 0x20002000, where the interface specification and the RTL give 0x20702070. No case depends on it, since every case writes WEIGHT before its trusted symbols, and the boundary cases write the reset value in their prologue (run f01). The model is not mended here.
+- REVISION reads 1 on releases 1.2 and 1.3 alike, so software cannot tell a part that carries the boundary faults from one that does not by its registers (doc/integration.rst, csi_top_compact_eco laid out from the RTL).
+- The AHB wait-state bound for a transfer that a core reset meets (9, interface specification, AHB-Lite transfers) is derived from the RTL. The testbench checks such transfers against 16 wait states only, and runs fab_clk at 20 ns alone, so the bound and the clock-ratio range are not tested.
+- Surviving mutants without the AHB case (run f01): 15 and 107 of the AHB slave, which only the failing AHB case drives; whether it catches them is not measured.
+- Release 1.2 (csi_top_compact_eco, run c09) has the same open items of the locked AHB case, and carries both boundary faults. Mutant 93 of its draw without the AHB case is now answered in doc/verification.rst.
+- Back-to-back pairs (own check), release 1.0's two revisions: 32 of 4,663 register pairs are over 0.1 ns of skew at fast, the worst 0.133 ns (g_branch[0].u_nbi_detector.nb_local[3] to g_branch[1].u_nbi_detector.local_copy[3], r17). The derivative meets the target with its pair stage, which release 1.0's flow does not have. The tree's balancing matches the mid-ranges of the children of every node, so the whole core tree still spreads over 0.171 ns at fast, and a pair whose ends hang below leaves at the two ends of that spread misses. Four attempts: the builder's tree (r09, 212 pairs over, worst 0.364 ns), the designed tree on r09's placement (r11, 4 over at global route), the designed tree in the frozen outline (r14 and r16, 1 over at 0.102 ns; r17, 32 over on the placement of the final RTL), and a pass that pads leaves by their pairs (run p18, 21 pairs over, worst 0.127 ns: the pads are as coarse at fast as the misses, and placement estimates do not carry to the routed tree; not in the committed flow).
 - Release 1.0 only: the `rtl` check passes with 44 of 37,349 compare points (`channel_sum` registers of the pilot error units) resting on 20,000 random cycles rather than a proof (the command's note). This is release 1.0's netlist: the 44 are flops whose data ABC proves constant, and the derivative's synthesis, which maps flops after ABC, drops them and makes the check a full proof (runs c03 and c06).
 - The chip's share of the IR drop (2%, against the block's 1%) is an assumption in doc/integration.rst that the chip team must confirm.
 - DRC runs with the SRAMs as the kit's black boxes, and density is not checked by the command.
 
-- csi_top_compact, branch input paths: the worst setup path is still a sideband input (``br_index[10]`` to ``g_branch[0].u_hist.macro_read``, +0.099 ns at slow, run c07), whose last net runs round the history SRAM column. The plan asked that the derivative keep this path short by placement. Run t17 fenced the sequencer's decode beside the sideband pins: the history legs became a third as long with no gain, and the persistence and sequencer legs lost up to 1.16 ns (worst sideband path -0.056 ns at the clock tree stage against +0.179 ns), because the path is set by the decode's depth more than by its wire. The decode stays where the placer puts it, so the path is not kept short, and it stays the first path that a later increase of the chip's input delay breaks (plan, Branch input paths).
+- csi_top_compact and csi_top_compact_eco, branch input paths: the worst setup path is still a sideband input (``br_index[1]`` to ``g_branch[1].u_hist.macro_addr[3]``, +0.110 ns at slow, release 1.3; ``br_index[10]`` to ``g_branch[0].u_hist.macro_read``, +0.099 ns, release 1.1), whose last net runs round the history SRAM column. The plan asked that the derivative keep this path short by placement. Run t17 fenced the sequencer's decode beside the sideband pins: the history legs became a third as long with no gain, and the persistence and sequencer legs lost up to 1.16 ns (worst sideband path -0.056 ns at the clock tree stage against +0.179 ns), because the path is set by the decode's depth more than by its wire. The decode stays where the placer puts it, so the path is not kept short, and it stays the first path that a later increase of the chip's input delay breaks (plan, Branch input paths).
 - csi_top_compact: the own clock check on a clock-tree database estimates unrouted wires with the platform's generic RC, not the flow's fitted figures, and read 55 pairs over 0.1 ns on c02's tree where the routed database had none (runs/c02_first_layout.rst).
 
 ## Use
 
-Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3.11, with IHP SG13G2 in `$PDK_ROOT` and the platform files under `$FLOW_HOME`.
+Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, git and Python 3.11, with IHP SG13G2 in `$PDK_ROOT` and the platform files under `$FLOW_HOME`.
+
+At this commit make builds one level, csi_top_compact_eco, into build/csi_top_compact_eco/.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, four parts side by side: model self-checks and `signoff run --only lock,design,bench,coverage,mutants`; for the base and for the derivative the flow to placement, `signoff run --early` on the placed database and the floorplan and scan check; and for the ECO revision the patched model's self-checks, its cases regenerated and compared, and `signoff run --only design,bench` on the patched RTL |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make final` | the base's flow into build/csi_top/, each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
-| `make eco` | the ECO revision: eco/eco.tcl on build/csi_top/final.odb with the base's constraints patched by eco/constraints.patch, into build/csi_top_eco/ |
-| `make signoff` | both revisions from the same build: once the base's final.gds is written, two chains side by side: the whole `signoff run` on the base (every check, both modes, on SIGNOFF_JOBS cores), `make own-checks` and `make views`; and `make eco` (THREADS), `make signoff-eco` (the command with the ECO's own limits, then `make eco-checks`) and `make views-eco`. It exits non-zero if any of them fails |
-| `make own-checks` | the targets the command does not measure, on the base's final database: scan shift through every chain (`scan-sim`), the four-state reset check (`x-check`), clock insertion, skew, transition and back-to-back pairs (`clock-report`), hold-buffer area and utilization (`area`), the ECO estimate (`eco-estimate`), and each check's self-test on a spoiled input (`checks-selftest`) |
-| `make eco-checks` | scan shift, the clock targets and hold-buffer area on the ECO revision, and its changed-instance count against 4% of the base's instances (`eco-count`, with `eco-count-selftest`) |
-| `make views`, `make views-eco`, `make views-selftest` | the hand-off views of each revision (GDS, netlists, LEF abstract, Liberty and SPEF at slow and fast, SDC per mode), each checked against what it was made from; the self-test spoils each view and must see its check fail |
-| `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database, with the level's own targets (`LEVEL=csi_top_compact` for the derivative) |
-| `make compact`, `make signoff-compact` | the derivative: the same stage scripts with its settings (mk/levels.mk) into build/csi_top_compact/, with its back-to-back pair stage (flow/pairs.tcl) between the post-route ECO stage and the finish, then the spare list; `signoff-compact` adds the whole `signoff run` with signoff/csi_top_compact.toml, the own checks (`compact-checks`: scan shift, reset check, clock targets, hold-buffer area) and the views (`views-compact`) |
-| `make LEVEL=csi_top_compact place` (or any stage) | one stage of the derivative |
-| `make compact-eco`, `make signoff-compact-eco` | the metal-only ECO csi_top_compact_eco: release 1.1's database (`make compact`'s flow), the start check against release 1.1's SHA-256 (`eco-start`, which every later step runs first and which stops make on a difference), the patch (eco/compact_eco/patch.tcl) into build/csi_top_compact_eco/ and its GDS; `signoff-compact-eco` adds the patched RTL (`eco-source`) and its synthesis (`eco-synth`), the whole `signoff run` with signoff/csi_top_compact_eco.toml, the own checks (`compact-eco-checks`) and the views (`views-compact-eco`) |
-| `make compact-eco-checks` | on the ECO's database: the start check and its self-test, scan shift, the reset check on the patched RTL, the clock targets, every register's clock arrival against release 1.1's (`eco-arrivals`), the hold-buffer area, the changed masks (`eco-masks`) and the ECO's cases regenerated and compared (`eco-cases`), with their self-tests |
-| `make eco-source`, `make eco-cases`, `make eco-picture` | the patched copy of the RTL and the model (build/csi_top_compact_eco/src/, read by eco/compact_eco/design.json); the rev1 cases written again from the patched model and compared with tests/cases/; the picture of the patch's region |
-| `signoff run signoff/csi_top_compact.toml -D build=build/csi_top_compact --record` | writes the derivative's figures to runs/signoff.csv, which the command's `record` check compares in every later run; rerun and commit it when a release changes the derivative's database |
+| `make ci` | the test command that CI runs, two parts side by side: the model's self-checks, the cases regenerated from the model and compared with tests/cases/ (`cases-selftest`), and `signoff run --only lock,design,bench,coverage,mutants`; and the flow to placement, `signoff run --early` on the placed database, the floorplan and scan check, and the frozen check of ports, pins and outline against release 1.1's floorplan |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make pairs`, `make final` | the flow with the derivative's settings (mk/levels.mk), each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics and the pair stage (flow/pairs.tcl) moves back-to-back pairs over the target to matching leaves; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
+| `make spare-list` | the list of spare cells (build/csi_top_compact_eco/spares.csv) for a later metal-only change |
+| `make release-1.1-floorplan` | release 1.1's floorplan, built from its commit b1db6c7 (git archive) in build/release-1.1/, the start of the frozen check |
+| `make signoff` | the layout to GDS and the spare list, the whole `signoff run` with signoff/csi_top_compact_eco.toml (every check, both modes, on SIGNOFF_JOBS cores), `make own-checks`, and the views with their self-tests; it exits non-zero if any of them fails |
+| `make own-checks` | the targets the command does not measure, on the final database: scan shift through every chain (`scan-sim`), the four-state reset check (`x-check`), clock insertion, skew, transition and back-to-back pairs on the sign-off run's parasitics (`clock-report`), hold-buffer area and utilization (`area`), the cases regenerated and compared (`cases`), and each check's self-test on a spoiled input (`cases-selftest`, `checks-selftest`) |
+| `make views`, `make views-selftest` | the hand-off views (GDS, netlists, LEF abstract, Liberty and SPEF at slow and fast, each corner in a session of its own, and the SDC of each mode), each checked against what it was made from; the self-test spoils each view and must see its check fail |
+| `make early`, `make check-floorplan` | the early sign-off and the floorplan and scan check on the placed database |
+| `make cases` | the rev1 cases written again from the model (model/gen_rev1_cases.py) and compared with tests/cases/ |
+| `signoff run signoff/csi_top_compact_eco.toml --record` | writes the level's figures to runs/signoff.csv, which the command's `record` check compares in every later run; rerun and commit it when a release changes the database |
 
-The derivative's post-route ECO stage reads its SDC again on each extraction (ECO_PORT_BUDGETS=extracted in mk/levels.mk, a setting of that stage alone); the base's stage reads it once, as released. Give `BUILD=build/NAME` to keep a run apart. The ECO revision of a base in another folder runs with `ECO_BASE=build/NAME ECO_BUILD=build/NAME_eco` and a BUILD other than the base's, so that make takes the base's database as an input and does not rebuild it. build/ is not part of the repository; make rebuilds every result from committed files.
+Give `BUILD=build/NAME` to keep a run apart. build/ is not part of the repository; make rebuilds every result from committed files.
+
+Each earlier release is built at its own commit, in a clean clone (`git checkout COMMIT`, then the command):
+
+| release | revisions | commit | command |
+|---|---|---|---|
+| 1.0 | csi_top, csi_top_eco | 4bf97b2 | `make signoff` |
+| 1.1 | csi_top_compact | b1db6c7 | `make signoff-compact` |
+| 1.2 | csi_top_compact_eco, metal-only ECO on release 1.1 | 6c11810 | `make signoff-compact-eco` |
+
+The scripts and patches of the two ECOs stay in the tree and run at those commits: eco/eco.tcl, eco/constraints.patch, eco/extract_base.tcl and mk/eco.mk (release 1.0's csi_top_eco), and eco/compact_eco/ with mk/compact_eco.mk and mk/compact_eco_cases.mk (release 1.2). This commit's make does not include them.
 
 ## Documents
 
-- runs/release_1.2.rst, runs/release_1.1.rst and runs/release_1.0.rst: the release runs, their commits and verdicts; runs/runs.rst: every deciding run.
+- runs/release_1.3.rst, runs/release_1.2.rst, runs/release_1.1.rst and runs/release_1.0.rst: the release runs, their commits and verdicts; runs/runs.rst: every deciding run.
 - doc/plan.rst: the specification, with the number formats, sequencing, latency, memories, floorplan, clocking and the clock tree.
 - doc/interface.rst: ports, registers, AHB-Lite behaviour, resets and what happens when requests meet.
-- doc/integration.rst: what the chip must provide and what it can rely on, for both revisions.
+- doc/integration.rst: what the chip must provide and what it can rely on, for every revision.
 - doc/design_review.rst: the review of the plan and of the specification, with the test or run that covers each finding.
 - doc/verification.rst: the model, the cases and the bench runs.
