@@ -15,7 +15,7 @@ Neighbours
 Hand-off views
 --------------
 
-``make views`` writes the views of the base revision from build/csi_top/final.odb into build/csi_top/views-handoff/ and then checks each of them against what it was made from. ``make views-eco`` does the same for the ECO revision in build/csi_top_eco/. ``make views-selftest`` spoils a copy of each view and must see its check fail. The sign-off command judges a block's abstract and timing models only where the block is a hardened macro of a top-level configuration (its macros and corners checks), which is the chip's own.
+``make views`` writes the views of csi_top_compact_eco from build/csi_top_compact_eco/final.odb into build/csi_top_compact_eco/views-handoff/ and then checks each of them against what it was made from. The views of releases 1.0 to 1.2 are made at their own commits (README). ``make views-selftest`` spoils a copy of each view and must see its check fail. The sign-off command judges a block's abstract and timing models only where the block is a hardened macro of a top-level configuration (its macros and corners checks), which is the chip's own.
 
 .. list-table::
    :header-rows: 1

@@ -128,7 +128,7 @@ At this commit make builds one level, csi_top_compact_eco, into build/csi_top_co
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs, two parts side by side: the model's self-checks, the cases regenerated from the model and compared with tests/cases/ (`cases-selftest`), and `signoff run --only lock,design,bench,coverage,mutants`; and the flow to placement, `signoff run --early` on the placed database, the floorplan and scan check, and the frozen check of ports, pins and outline against release 1.1's floorplan |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make pairs`, `make final` | the flow with the derivative's settings (mk/levels.mk), each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics and the pair stage (flow/pairs.tcl) moves back-to-back pairs over the target to matching leaves; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco-stage`, `make pairs`, `make shift-hold`, `make final` | the flow with the derivative's settings (mk/levels.mk), each stage rerun only when its inputs' content changes; the post-route ECO stage (flow/eco.tcl) repairs on extracted corner parasitics, the pair stage (flow/pairs.tcl) moves back-to-back pairs over the target to matching leaves, and the shift_hold stage (flow/shift_hold.tcl) puts delay cells at hold and removal endpoints short in shift; `make final` ends with final.odb, final.def, the corner SPEFs and final.gds |
 | `make spare-list` | the list of spare cells (build/csi_top_compact_eco/spares.csv) for a later metal-only change |
 | `make release-1.1-floorplan` | release 1.1's floorplan, built from its commit b1db6c7 (git archive) in build/release-1.1/, the start of the frozen check |
 | `make signoff` | the layout to GDS and the spare list, the whole `signoff run` with signoff/csi_top_compact_eco.toml (every check, both modes, on SIGNOFF_JOBS cores), `make own-checks`, and the views with their self-tests; it exits non-zero if any of them fails |
