@@ -176,3 +176,26 @@ From build/signoff.log of the clone::
 
 Each check's self-test failed on its spoiled input as expected (cases, scan-sim,
 x-check, clocks three times, area).
+
+Views
+-----
+
+From build/csi_top_compact_eco/views-handoff/check.log of the clone::
+
+    parasitics: csi_top_slow.spef at slow, C_UNIT 1.12 PF, 88601 routed nets, 0 loaded drivers unannotated (37 ports reach nothing, 744 output pins open)
+    timing model: csi_top_slow.lib at slow, 686 port slacks compared, worst difference 0.0003 ns
+    timing model: csi_top_fast.lib at fast, 686 port slacks compared, worst difference 0.0001 ns
+    gds, netlist (2), abstract, parasitics (2), timing model (2), constraints (2): PASS
+    input-logic: PASS 276 input bits of csi_top, 25 meet logic, 248 direct, 3 without load, as the interface specification lists
+
+``make views-selftest`` then saw each of the seven view checks, the input trace
+included, fail on its spoiled copy. The whole ``make signoff`` took 48 minutes and ended
+with exit code 0.
+
+Not run
+-------
+
+A second clean clone of the release commit was not built here, so the claim that one
+``make signoff`` rebuilds this database rests on make's content digests (every stage
+before shift_hold kept its inputs' digest across the commits) and not on a rebuild.
+Releases 1.0, 1.1 and 1.2 were not rebuilt in this session.

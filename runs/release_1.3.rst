@@ -24,7 +24,7 @@ How it was run
 3. The stage flow/shift_hold.tcl was added (commits 41489fe and 84013bc), and the clone,
    moved to 84013bc, ran ``make final spare-list THREADS=8``: the new stage, the finish and
    the GDS, and no stage before them.
-4. The same clone ran ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``:
+4. The same clone ran ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` (48 minutes, exit code 0):
    the release 1.1 floorplan from its commit, the whole sign-off run, ``make own-checks``,
    and the views with their self-tests.
 
